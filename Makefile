@@ -325,6 +325,7 @@ check-faults: $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/4_pdn.odb
 	  else echo "FAIL check_floorplan missed $$fault (no failing '$$item' item)"; exit 1; fi; \
 	done
 	@for case in "lost_sram_vias:4_pdn:0:FAIL power grid" "open_supply_pin:4_pdn:0:FAIL open supply pin" \
+	    "unfed_rail:4_pdn:0:FAIL rail feeds" \
 	    "stacked_cells:5_place:1:FAIL check_placement"; do \
 	  fault=$${case%%:*}; rest=$${case#*:}; stage=$${rest%%:*}; rest=$${rest#*:}; placed=$${rest%%:*}; item=$${rest#*:}; \
 	  options=$$([ $$placed = 1 ] || echo -floorplanning); \

@@ -75,6 +75,32 @@ switch $fault {
       }
     }
   }
+  unfed_rail {
+    # Remove the vias from a mid-core VSS rail to the straps over 300 um of its length
+    set core [$block getCoreArea]
+    set y_mid [expr {([$core yMin] + [$core yMax]) / 2}]
+    set x_low [expr {([$core xMin] + [$core xMax]) / 2}]
+    set x_high [expr {$x_low + 300000}]
+    set rail_y {}
+    foreach swire [[$block findNet VSS] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getWireShapeType] eq "FOLLOWPIN" && [$wire yMin] >= $y_mid && \
+            [$wire xMin] < $x_low && [$wire xMax] > $x_high && ($rail_y eq "" || [$wire yMin] < [lindex $rail_y 0])} {
+          set rail_y [list [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+    lassign $rail_y y_low y_high
+    foreach swire [[$block findNet VSS] getSWires] {
+      foreach wire [$swire getWires] {
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        if {[$wire isVia] && $y >= $y_low && $y <= $y_high && $x > $x_low && $x < $x_high} {
+          odb::dbSBox_destroy $wire
+        }
+      }
+    }
+  }
   open_supply_pin {
     # Disconnect the ground pin of one SRAM
     [[$block findInst u_core.u_line_store_0.u_sram.u_macro] findITerm VSS!] disconnect

@@ -196,11 +196,17 @@ foreach {store x y orientation} $sram_places {
 }
 
 # Keep cells off the SRAM edges
+# A row along a north or south SRAM also loses the one whose supply rail would lie within 2 um of
+# the halo. pdngen leaves out a rail's vias to the straps where the via stack would reach into a
+# macro's halo, so such a rail is fed from its ends alone: in run signoff_3 the VSS rail 0.16 um
+# from the north SRAMs' halo ran 1,600 um unfed and dropped 9.7%. cut_rows takes an instance's own
+# halo over its arguments, so the rows are cut before the halos are set.
+set rail_clearance 2.0
+cut_rows -halo_width_x $halo -halo_width_y [expr {$halo + $rail_clearance}]
 set halo_dbu [ord::microns_to_dbu $halo]
 dict for {store inst} $stores {
   odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
-cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Thin out the cells in front of the pins
 # A partial blockage beyond each halo leaves room for the SRAMs' own pins and their drivers.
