@@ -1,6 +1,11 @@
 # Amudarya-TBC build
 
 NUM_CORES = 6
+# Where the machine image keeps the flow, the kit and the Python with the klayout module; a bare
+# environment (env -i) gets the same places
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_BUILD = build/flow
 SYNTH_BUILD = build/synth
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
