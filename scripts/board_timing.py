@@ -122,7 +122,8 @@ def pin_constraints(text, limits, mode):
             lines.append(line)
             continue
         target = limit[0] if side == "min" else limit[1]
-        if reference or abs(float(value) - target) > 1e-6:
+        # The run writes its delays with six decimals from single precision (22.700001 for 22.7).
+        if reference or abs(float(value) - target) > 1e-4:
             changed.add(port)
         lines.append(f"{command} {target:.6f}{words} -{side} -add_delay [get_ports {{{port}}}]")
     return "\n".join(lines) + "\n", clocks, changed
