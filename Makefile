@@ -170,11 +170,37 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/eco.stamp
 	  ECO_ROUTE_REPORT=$(FLOW_BUILD)/eco_route.rpt $(OPENROAD) flow/eco_route.tcl -log $(FLOW_BUILD)/eco_route.log
 	mv $@.new $@
 
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/8_eco.odb flow/final.tcl flow/stage_checks.tcl $(STAGE_COMMON) FORCE
+# Hold ECO on the routed ECO database
+# The ECO stage's hold steps time the nets of its tree step on placement estimates, because those are
+# routed only at its end. In the first release run the routed clock of one ADC capture register, behind
+# three new cells, came out later than estimated, and its shift-mode input hold missed by 0.036 ns at
+# the fast corner. The same two hold steps therefore run again on the routed and extracted ECO
+# database, and the ECO routing step routes the few nets they change. Its router and antenna reports
+# take the place of the ECO stage's.
+.PHONY: late
+late: $(FLOW_BUILD)/9_late.odb
+
+$(FLOW_BUILD)/late.stamp: $(FLOW_BUILD)/8_eco.odb $(ECO_INPUTS) $(FUNC_SDC) $(SHIFT_SDC) $(STAGE_COMMON) FORCE
+	$(content_stamp)
+
+$(FLOW_BUILD)/9_late.odb: $(FLOW_BUILD)/late.stamp
+	STAGE_INPUT=$(FLOW_BUILD)/8_eco.odb EXTRACT_SPEF=$(FLOW_BUILD)/late_func.spef $(EXTRACT) -log $(FLOW_BUILD)/late_func_extract.log
+	STAGE_INPUT=$(FLOW_BUILD)/8_eco.odb ECO_SPEF_INPUT=$(FLOW_BUILD)/late_func.spef STAGE_OUTPUT=$(FLOW_BUILD)/9_1_late_func.odb ECO_STEP=hold ECO_NAME=late_func \
+	  ECO_SDC=$(FUNC_SDC) ECO_LIB_FILES="$(FAST_LIB_FILES)" ECO_REPORT=$(FLOW_BUILD)/late_func.rpt \
+	  $(ECO_RUN) -log $(FLOW_BUILD)/late_func.log
+	STAGE_INPUT=$(FLOW_BUILD)/9_1_late_func.odb EXTRACT_SPEF=$(FLOW_BUILD)/late_shift.spef $(EXTRACT) -log $(FLOW_BUILD)/late_shift_extract.log
+	STAGE_INPUT=$(FLOW_BUILD)/9_1_late_func.odb ECO_SPEF_INPUT=$(FLOW_BUILD)/late_shift.spef STAGE_OUTPUT=$(FLOW_BUILD)/9_2_late_shift.odb ECO_STEP=hold ECO_NAME=late_shift \
+	  ECO_SDC=$(SHIFT_SDC) ECO_LIB_FILES="$(FAST_LIB_FILES)" ECO_REPORT=$(FLOW_BUILD)/late_shift.rpt \
+	  $(ECO_RUN) -log $(FLOW_BUILD)/late_shift.log
+	STAGE_INPUT=$(FLOW_BUILD)/9_2_late_shift.odb STAGE_OUTPUT=$@.new ECO_SPEF=$(FLOW_BUILD)/9_late.spef \
+	  ECO_ROUTE_REPORT=$(FLOW_BUILD)/late_route.rpt $(OPENROAD) flow/eco_route.tcl -log $(FLOW_BUILD)/late_route.log
+	mv $@.new $@
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/9_late.odb flow/final.tcl flow/stage_checks.tcl $(STAGE_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/final.stamp
-	FINAL_DEF=$(FLOW_BUILD)/6_final.def $(call run_stage,$(FLOW_BUILD)/8_eco.odb,final)
+	FINAL_DEF=$(FLOW_BUILD)/6_final.def $(call run_stage,$(FLOW_BUILD)/9_late.odb,final)
 
 # Stream the final layout with the seal ring and metal fill
 # The PDK's fill script works only inside a seal ring. Its Activ and poly fill runs for over half an
@@ -268,7 +294,7 @@ $(FLOW_BUILD)/5_place.png: $(FLOW_BUILD)/image.stamp
 
 # Draw the ECO database for the README
 .PHONY: layout-picture
-layout-picture: $(FLOW_BUILD)/8_eco.odb
+layout-picture: $(FLOW_BUILD)/9_late.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_INPUT=$< IMAGE_OUTPUT=$(abspath doc/layout.png) IMAGE_WIDTH=480 \
 	  openroad -no_splash -gui -exit flow/image.tcl > $(FLOW_BUILD)/image_final.log 2>&1
 	@test -s doc/layout.png && test $$(stat -c %s doc/layout.png) -lt 300000 || { echo "picture missing or over 300 kB"; exit 1; }

@@ -32,7 +32,7 @@ coverage:
 # The sign-off run records its figures in runs/signoff.csv. An OPEN verdict exits 0, so only a failure
 # or a failing script stops the target, after every script has run.
 SIGNOFF_SCRIPTS = check-tree check-em check-scan-shift check-reset check-pinout handoff
-FINAL_TREE = TREE_DB=$(FLOW_BUILD)/6_final.odb TREE_ENV=CHECK_SPEF=$(FLOW_BUILD)/8_eco.spef
+FINAL_TREE = TREE_DB=$(FLOW_BUILD)/6_final.odb TREE_ENV=CHECK_SPEF=$(FLOW_BUILD)/9_late.spef
 signoff: final
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || failed=1; \
