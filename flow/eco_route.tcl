@@ -10,6 +10,11 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Connect the supplies of the ECO steps' cells
+# Without this only a round of antenna repair connected them, and a step that needed none left
+# every new cell's supply pins open.
+global_connect
+
 # Route globally for guides
 # Every net gets a guide, and the detailed router keeps the routed nets and routes only those that the
 # ECO steps left without routes.
