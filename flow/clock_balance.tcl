@@ -213,3 +213,63 @@ proc balance_branches {rounds tolerance} {
     }
   }
 }
+
+# Split the loads of any clock buffer over the fanout limit
+# The kit's Liberty limits every output to a fanout of 8, clock buffers included, and the tree builder's
+# H-tree can still leave a buffer with more: the cfg_clk root drove 16 in the first release run. Its
+# loads are sorted along x and split into equal groups within the limit, each behind a copy of the
+# driver at the group's centre, so that every load sees the same one extra stage. Returns the number of
+# buffers split.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set serial 0
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+          "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} {
+      continue
+    }
+    set groups [expr {int(ceil(double($count) / $limit))}]
+    set size [expr {int(ceil(double($count) / $groups))}]
+    set loads [lsort -integer -index 0 $loads]
+    set master [[$inst getMaster] getName]
+    for {set first 0} {$first < $count} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x 0
+      set y 0
+      set pins {}
+      foreach load $group {
+        set x [expr {$x + [lindex $load 0]}]
+        set y [expr {$y + [lindex $load 1]}]
+        lappend pins [get_pins [lindex $load 2]]
+      }
+      set x [ord::dbu_to_microns [expr {$x / [llength $group]}]]
+      set y [ord::dbu_to_microns [expr {$y / [llength $group]}]]
+      set name clkbuf_split_[incr serial]
+      insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    }
+    puts [format "split %s: %d loads into %d groups behind %s" [$inst getName] $count $groups $master]
+    incr split
+  }
+  return $split
+}

@@ -20,6 +20,7 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -dont_use_dummy_load
 report_cts
+split_clock_fanout $::env(CTS_CLUSTER_SIZE)
 
 # Balance the clk_core branches
 set_propagated_clock [all_clocks]
