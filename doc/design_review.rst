@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was read by engineers who had no part in it, each with only the requirements and the
-plan, who worked concrete cases through it and recomputed its budgets. Every fault they could
-show is listed below with its fix and the test or run that must show the fix holds. Rows R1 to
-R12 come from the first review of the architecture, rows S1 to S6 from a second reading of the
-plan and the requirements, and rows C1 to C10 from a reading of the first routed chip and its
-sign-off run. A row whose test has not run yet says so in the last column.
+Each row is a fault found by working concrete cases through the plan and recomputing its
+budgets, or by reading a routed chip and its sign-off run, with its fix and the test or run that
+must show the fix holds. Rows R1 to R12 come from the first review of the architecture, rows S1 to
+S6 from a second reading of the plan and the requirements, rows C1 to C10 from a reading of the
+first routed chip and its sign-off run, and rows C11 and C12 from the closure rebuild and the
+release run. A row whose test has not run yet says so in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -201,9 +201,10 @@ sign-off run. A row whose test has not run yet says so in the last column.
      - serious
      - The ECO stage raises each SRAM clock pin to the latest register less 0.45 ns on the
        extracted parasitics, never above the registers that capture its read data less 0.06 ns.
-     - ``make check-tree`` on the final database with the ECO stage's SPEF: 1.004 ns, open,
-       because the ECO step's cells went 400 um from the tree buffer they fed (runs, "Closure
-       rebuild"). Fixed in the scripts and not yet run.
+     - ``make check-tree`` on the final database with the ECO stage's SPEF: 1.004 ns on the
+       closure rebuild, because the ECO step's cells went 400 um from the tree buffer they fed
+       (runs, "Closure rebuild"); 0.438 ns after the fix, which passes (runs, "First release
+       run").
    * - C5
      - Eight SRAM outputs drove over 64 fF and one SRAM input saw a 0.717 ns slew, because the
        first register or driver sat far from the macro pin.
@@ -237,8 +238,9 @@ sign-off run. A row whose test has not run yet says so in the last column.
      - moderate
      - A scripted ECO stage on the routed database delays every endpoint under the hold margin in
        both modes, buffers the pins over their limits, reroutes and repairs antennas.
-     - Sign-off ``antenna`` passes on the ECO database. ``slack`` is open for the cause of row
-       C4 (runs, "Closure rebuild").
+     - Sign-off ``antenna`` passes on the ECO database. ``slack`` was open for the cause of row
+       C4 (runs, "Closure rebuild"), and on the release build for one shift-mode hold path, the
+       cause of row C12 (runs, "First release run").
    * - C10
      - Mutants 10, 15 and 22 were reachable in principle, and the general draw was 25 of 30
        against 26.
@@ -246,3 +248,31 @@ sign-off run. A row whose test has not run yet says so in the last column.
      - The interface states a lone line's rate. Bench runs ``lone`` and ``relock`` reach mutants
        10 and 15. Mutant 22 changes no output within the interface's clock limits.
      - Sign-off ``mutants``, 27 of 30 (runs, "Third mutant runs").
+   * - C11
+     - The VSS rail along the north SRAMs lay 0.16 um from their halo, so the grid generator left
+       out its vias to the straps and fed 1,600 um of it from its ends: 9.69% static drop and 135%
+       of the Metal1 current limit (runs, "Closure rebuild"). The rail along the south SRAMs had
+       the same gap.
+     - serious
+     - The floorplan cuts the row whose rail would lie within 2 um of a north or south SRAM halo,
+       and the stage checks fail on any row rail with more than 120 um between vias (fault
+       ``unfed_rail`` of ``make check-faults``).
+     - Stage checks: longest stretch 75.6 um on both nets. Sign-off ``ir``: VDD 1.18%, VSS 1.16%,
+       and ``make check-em`` passes, worst 93.4% (runs, "First release run").
+   * - C12
+     - The ECO stage's hold steps timed the cells of its tree step on placement estimates. One ADC
+       capture register's clock, behind three new cells, came out later once routed, and its
+       shift-mode input hold missed by 0.036 ns at the fast corner.
+     - moderate
+     - Stage ``late`` runs both hold steps again on the routed and extracted ECO database, and the
+       ECO routing step connects the new cells' supplies before it routes.
+     - Sign-off ``slack`` on the release build after stage ``late`` (timing checks only, run
+       late_1): 42 of 42 items pass, hold +0.011 ns. Not yet through a complete sign-off run.
+   * - C13
+     - The tree builder left the cfg_clk root buffer with 16 loads against the kit's fanout limit
+       of 8, in every mode and corner of sign-off.
+     - moderate
+     - The tree stage splits any clock buffer over the limit into groups behind copies of the
+       driver.
+     - On the release build's tree database the split left no fanout violator. Not yet through a
+       rebuild or a sign-off run.

@@ -38,9 +38,8 @@ The chip has a core supply and a pad ring supply, each on three pad pairs.
      -
 
 The three core supply pairs feed a core ring on TopMetal1 and TopMetal2, and the core grid is
-judged with the supply pads as its only sources. In sign-off run signoff_3 the static drop was
-1.2% on ``VDD`` and 9.69% on ``VSS`` against a limit of 3%, the ``VSS`` figure at one spot on a
-Metal1 rail under the north SRAMs, which is open (runs, "Closure rebuild").
+judged with the supply pads as its only sources. In sign-off run release_1 the static drop was
+1.18% on ``VDD`` and 1.16% on ``VSS`` against a limit of 3% (runs, "First release run").
 
 Power-up and reset
 ------------------
@@ -261,7 +260,7 @@ A bit set up at ``scan_in[i]`` for a rising edge appears at ``scan_out[i]`` afte
 rising edges. The lockup latches (``sg13g2_dllrq_1``) are transparent while the clock of the
 launching domain is low, so the next domain's registers can take their clock later without a hold
 race. The falling-edge register behind ``out_clk`` is held out of the chains. These lengths are the
-ones the scan shift check measured on the final netlist of the database of run signoff_3. It shifts
+ones the scan shift check measured on the final netlist of the database of run release_1. It shifts
 a lone one, a lone zero and a pseudo-random run through both chains, in a four-state and a two-state
 simulation. The check holds ``rst_n`` low with ``test_mode`` and ``scan_en`` high, releases it and
 then shifts, and you can use the same order on the tester. The tester timing in scan shift is given
@@ -270,7 +269,7 @@ in the pinout (section "Board timing").
 Power
 -----
 
-Sign-off run signoff_3 puts the chip at 93.17 mW in the functional mode at the typical corner
+Sign-off run release_1 puts the chip at 91.14 mW in the functional mode at the typical corner
 (1.2 V core, 3.3 V pad ring, 25 °C). The activity comes from the bench run ``workload`` (four
 channels at the nominal rate, 1.13 ms of operation) simulated on the final netlist without cell
 delays. The outputs are loaded by 10 pF each.
@@ -281,33 +280,30 @@ delays. The outputs are loaded by 10 pF each.
    * - Part
      - Power (mW)
    * - Clock network
-     - 39.12
+     - 38.85
    * - Registers
-     - 23.76
+     - 23.77
    * - Combinational logic
-     - 6.26
+     - 6.18
    * - SRAMs
      - 1.85
    * - Pads
-     - 22.18
-   * - Total (57.01 internal, 36.14 switching, 0.02 leakage)
-     - 93.17
+     - 20.49
+   * - Total (56.86 internal, 34.26 switching, 0.02 leakage)
+     - 91.14
 
 The figure will change with the next rebuild, so take it from the final sign-off run.
 
 Open items and what was not checked
 -----------------------------------
 
-The chip is not signed off. Run signoff_3 left these items open that concern the board, and the full
-list stands in the pending list of the sign-off configuration:
+The chip is not signed off. Run release_1 left two items open (runs, "First release run"), both
+fixed in the flow and not yet signed off:
 
-* One SRAM's clock arrives about 1 ns late, which fails setup on its read path (−0.208 ns) and hold
-  into its inputs (down to −0.910 ns), and the clock skew.
-* The ADC capture registers beside the ``clk_adc`` pad are clocked about 1 ns before the others,
-  over the port-register skew limit (1.076 ns against 1.048 ns).
-* ``pad_test_mode`` drives its core net with a 1.305 ns edge at the slow corner, against 1.2 ns.
-* The static drop on ``VSS`` reaches 9.69% at one spot under the north SRAMs, and the current on
-  that Metal1 rail is over its electromigration limit.
+* In scan shift, ``adc0_data[2]`` misses its hold at the fast corner by 0.036 ns, so a tester must
+  hold that input 0.036 ns longer than the other ADC inputs until the fix is signed off.
+* The root buffer of the ``cfg_clk`` tree drives 16 loads against the cell's limit of 8. Its clock
+  skew (0.049 ns) and slew pass.
 
 These were not checked, by the project or by the sign-off run:
 

@@ -585,6 +585,65 @@ Metal5 straps cross them. ``VDD!`` covers only the 38.8 um next to the pin edge 
 Metal5 only. The static drop limit is 3% of the supply on every rail, fed from the supply pads
 alone.
 
+The Metal1 rails reach TopMetal1 by stacked vias at every stripe, 75.6 um apart on each net. The
+grid generator leaves out a rail's vias where the stack would reach into a macro's halo, so a rail
+that runs along an SRAM within a fraction of a micron of its halo is fed from its ends alone. The
+floorplan therefore cuts, along a north or south SRAM, the row whose rail would lie within 2 um of
+the halo, and the stage checks fail on any row rail with more than 120 um between vias. The first
+sign-off of the closure rebuild had found such a rail along the north SRAMs with a VSS drop of
+9.69% (runs, "Closure rebuild").
+
+Implementation as built
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage of the flow saves its database, and ``make`` redoes a stage when the content of its
+inputs changes.
+
+* Synthesis: the flow's Yosys script with ``ABC_AREA`` = 1 and ABC's buffers removed. The clock
+  gates come from the RTL as ``sg13g2_slgcp_1``.
+* Floorplan: the frozen core and die, the pads in the order of the interface, the SRAM pinwheel,
+  the rows cut as in "Power", and one tie cell for each tie load.
+* Scan: the project's script replaces every flip-flop but the ``out_clk`` register by its scan
+  twin and stitches two chains by place and clock domain, with a lockup latch where the tree
+  changes.
+* Placement: global placement at a density of 0.60, design repair, the ADC capture registers
+  pulled to their pads and the cells on every SRAM data pin pulled to the pin, then legalisation.
+* Clock trees: the tree builder with clusters of 8 sinks and buffers 100 um apart. The project's
+  balancing then centres every clk_core branch (the gated ``clk_half`` branches, the SRAM clock
+  pins and the falling-edge ``out_clk`` register) on the main tree, by delay cells in front of an
+  early branch or by moving a late branch pin up the tree. The first cell in front of an SRAM is a
+  buffer at its branch pin, and each SRAM aims 0.06 ns below the registers that capture its read
+  data. Any clock buffer over the fanout limit of 8 is split into groups behind copies of itself
+  before the balancing. Setup and hold are then repaired in the functional mode at both corners, with a margin of
+  0.05 ns, and hold again in the shift mode in a session of its own.
+* Routing: global routing with capacity adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
+  above, repair on the global routes, antenna repair, detailed routing and antenna repair again.
+* ECO stage, on the routed database: three steps, each on parasitics extracted in a session of
+  its own with the kit's rules. The tree step (slow corner, functional mode) raises each SRAM clock
+  pin to the latest register less 0.45 ns, never above its capture registers less 0.06 ns, raises
+  every clk_adc register more than 0.45 ns early, and buffers any pin over its slew or capacitance
+  limit and any pad output to the core over 90% of its 1.2 ns limit. The two hold steps (fast
+  corner, functional and shift modes) delay every endpoint under the 0.05 ns margin. The ECO
+  routing step then connects the new cells' supplies, routes the changed nets, keeps every other
+  route and repairs antennas.
+* Late hold ECO, on the routed ECO database: the two hold steps again, now on extracted parasitics
+  for every net, and the same routing step. The ECO stage's hold steps time the nets of its tree
+  step on placement estimates, and one such clock came out late enough to miss a hold path by
+  0.036 ns (runs, "First release run").
+* Final: filler cells without decap, then the GDS with the kit's seal ring and its metal fill.
+  The project's fill then lays Activ and GatPoly over the free area, replaces the kit's Metal1
+  squares outside the placed cells by a denser pattern, and replaces its Metal2 to Metal5 squares
+  outside the SRAMs and pads by shapes fitted between the routed wires.
+
+On the release build (run release_1; runs, "First release run") placement held 50,336 cells at
+54.93%, and the clock trees, repair, the ECO stage and the antenna diodes brought the chip to
+55,674 cells and 1,060,680 um² of standard cells, 59.06% of the core with the SRAMs. Its 1,548
+hold cells take 2.39% of the standard-cell area. On the routed parasitics at the slow corner the
+trees reach their sinks 2.35 to 2.79 ns (clk_core), 2.17 to 2.63 ns (clk_adc) and 1.04 to 1.09 ns
+(cfg_clk) after the pads. The ECO stage raised three SRAM clock pins by one buffer each and four
+ADC capture registers by three cells each, and delayed 36 endpoints for hold. That build had no
+``late`` stage and no fanout split in the tree stage; both came after its sign-off run.
+
 Timing plan
 -----------
 

@@ -15,3 +15,7 @@ eco_1,46e889e,ECO stage on the routed database,-0.072,-0.072,not judged,0,0 rout
 signoff_3,46e889e,complete sign-off of the ECO database with seal ring and fill,-0.208,-3.882,-0.910 slow,0,0,1060497,"FAIL: ir, clocks, electrical not on the pending list; slack open; drc, lvs, routing, antenna, sdc pass; see runs/closure_first.rst"
 mutants_3,06b0b22,sign-off mutants check,,,,,,,"27 of 30 general (bar 26), 19 of 20 control; runs lone and relock catch mutants 10 and 15; see runs/mutants_third.rst"
 eco_probe,f796853,scratch ECO routes of the routed databases,,,,,"DRT-1010 stop on a database written after extraction; 465,886 markers in the first pass when kept routes were reordered; a route of the ECO database without extraction and without dropping SRAM and pad nets passed its first pass with 533",,"decided that the ECO steps extract in sessions of their own and, after signoff_3, that the ECO routing keeps the routes on SRAM and pad pins; see runs/closure_first.rst"
+route_3,e93fe8c,release build through detailed routing (fresh clone),+0.387,0,-0.132 slow,0,0 router markers,,"rows cut 2 um clear of the north and south SRAM halos, every row rail fed; 5 antenna nets; see runs/release_first.rst"
+eco_2,e93fe8c,ECO stage of the release build,+0.382,0,not judged,0,0 router markers,,"3 SRAM clock pins and 4 ADC capture registers raised, 34 func and 2 shift endpoints delayed, 0 antenna nets; clk_core skew 0.438 ns, clk_adc 0.458 ns (make check-tree); see runs/release_first.rst"
+release_1,e93fe8c,complete sign-off of the release build (fresh clone; sign-off step at 62071df),+0.265,0,-0.036 fast shift,0,0,1060680,"FAIL: slack (one shift-mode hold path, adc0_data[2]) and electrical (fanout 16 against 8 on the cfg_clk root buffer); ir 1.18%, drc, lvs, routing, antenna, clocks, power pass; see runs/release_first.rst"
+late_1,0c6994a,stage late on the release build and sign-off of its timing checks only,+0.266,0,+0.011,0,0 router markers,,"--only slack,electrical,clocks (no sign-off): slack and clocks pass, electrical fails on the cfg_clk root fanout (16 against 8), fixed in the tree stage at 03cf519 and not in this build; no GDS; see runs/release_first.rst"

@@ -1,16 +1,16 @@
 name,figure,value
 amudarya,bench_cycles,132621
 amudarya,bench_samples_per_cycle,0.4874
-amudarya,cell_area_um2,1.0605e+06
+amudarya,cell_area_um2,1.06068e+06
 amudarya,core_area_um2,3.82899e+06
 amudarya,die_area_um2,7.39295e+06
-amudarya,excepted_endpoints,17309
+amudarya,excepted_endpoints,17305
 amudarya,exceptions,21
-amudarya,hold_slack_ns,-0.910309
+amudarya,hold_slack_ns,-0.035742
 amudarya,max_delays_ns,8.5
 amudarya,period_ns,8.51
-amudarya,power_mw,93.1694
-amudarya,setup_slack_ns,-0.208114
+amudarya,power_mw,91.1439
+amudarya,setup_slack_ns,0.265173
 amudarya,synth_cells,54069
-amudarya,timed_endpoints,52248
-amudarya,wire_length_um,3.93423e+06
+amudarya,timed_endpoints,52246
+amudarya,wire_length_um,3.8993e+06

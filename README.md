@@ -11,52 +11,56 @@ design in IHP SG13G2: 117.5 MHz, a six-tap resampler, eight 512x64 SRAMs and 88 
 ## Status
 
 RTL, reference model and testbench are complete at full size, and the RTL is frozen at commit
-a372b0c with the outline (doc/plan.rst, "RTL freeze"). The chip was rebuilt from synthesis on the
-frozen outline with the port budgets counted from the clock pins, routed, taken through a scripted
-ECO stage on the routed database, streamed with the kit's seal ring and the project's fill, and
-taken through a complete sign-off run, signoff_3 (runs/closure_first.rst). It is not signed off:
-the run ends SIGNOFF FAIL on slack, clocks, electrical and IR drop, and the project's skew and
-electromigration scripts fail. Every miss stands in `signoff/pending` with its figure and cause.
-Release 1.0 has not been made.
+a372b0c with the outline (doc/plan.rst, "RTL freeze"). The chip was built from a fresh clone with
+`build/` empty (commit e93fe8c) through synthesis, placement, clock trees, routing, the scripted ECO
+stage, the seal ring and the fill, and taken through one complete sign-off run, release_1
+(runs/release_first.rst). **It is not signed off, and release 1.0 has not been made.** The run ends
+SIGNOFF FAIL on two items and passes every other check, the power grid, DRC and LVS included:
+
+- slack: one shift-mode hold path at the fast corner, `adc0_data[2]` into its capture register,
+  −0.036 ns. Every other setup and hold figure passes, the worst setup +0.265 ns.
+- electrical: the cfg_clk tree's root buffer drives 16 loads against the kit's limit of 8.
+
+Both are fixed in the flow after the run: stage `late` repeats the ECO hold steps on the routed
+and extracted ECO database (commits ed4c37f and 0c6994a), and the tree stage splits any clock
+buffer over the fanout limit (03cf519). Neither fix has been through a complete sign-off run;
+what was run of them is in runs/release_first.rst. `signoff/pending` is empty, because no miss is
+expected on the next run. The next work is one `make signoff` from a fresh clone, and then the
+release.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.4874 | signoff_3, bench run workload |
+| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.4874 | release_1, bench run workload |
 | Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency |
 | Position update | one cycle | one cycle | unit bench tests/unit/position |
-| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 41,402 logic cells and 54,069 in all synthesized; 55,914 placed after the ECO stage | signoff_3 |
-| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | signoff_3 |
-| Utilization | 53% at the floorplan | 53.09% at the floorplan, 59.1% after the ECO stage | floorplan report, signoff_3 |
-| Setup, every mode and corner, extracted, 5% OCV | met | −0.208 ns at the slow corner on one SRAM read path (open) | signoff_3 |
-| Hold, every mode and corner | met | down to −0.910 ns into one SRAM's inputs (open) | signoff_3 |
-| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | signoff_3 |
-| Port-register skew | 3% of the period | clk_adc 1.076 ns against 1.048 (open) | signoff_3 |
-| Slew and capacitance | Liberty limits | one pad output to the core at 1.305 ns against 1.2 (open) | signoff_3 |
-| Insertion delay from each clock pad | at most 3.5 ns | 3.320 (clk_core), 2.546 (clk_adc), 1.125 ns (cfg_clk) | `make check-tree`, signoff_3 database |
-| Skew per domain, SRAM clock pins included | at most 0.6 ns | 1.004 ns clk_core, 1.265 ns clk_adc (open); 0.017 ns cfg_clk | `make check-tree`, signoff_3 database |
-| Hold buffers | under 10% of standard-cell area | 2.32% | `make check-tree`, signoff_3 database |
-| Static IR drop | 3% per rail, fed from the pads | VDD 1.2%, VSS 9.69% on one Metal1 rail under the north SRAMs (open) | signoff_3 |
-| DC electromigration | technology LEF limits | VSS Metal1 135% of the limit on the same rail (open) | `make check-em`, signoff_3 currents |
-| Scan shift | every chain | chains of 4,229 and 4,230 cycles shift exactly | `make check-scan-shift`, signoff_3 database |
-| Four-state reset | no control output unknown | none unknown | `make check-reset` |
-| Antenna | no violation | none | signoff_3 |
-| Routing | no short, signals on Metal1 to Metal5 | passes | signoff_3 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | signoff_3, runs/mutants_third.rst |
-| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | signoff_3 |
-| LVS | match | matches | signoff_3 |
+| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 41,402 logic cells and 54,069 in all synthesized; 55,674 placed after the ECO stage | release_1 |
+| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_1 |
+| Utilization | 53% at the floorplan | 53.09% at the floorplan, 59.06% after the ECO stage | floorplan report, release_1 |
+| Setup, every mode and corner, extracted, 5% OCV | met | +0.265 ns (functional mode, slow corner) | release_1 |
+| Hold, every mode and corner | met | −0.036 ns on one shift-mode path at the fast corner (open); +0.0009 ns in the functional mode | release_1 |
+| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_1 |
+| Port-register skew | 3% of the period | clk_adc 0.401 ns against 1.048 | release_1 |
+| Slew, capacitance and fanout | Liberty limits | no slew or capacitance over; fanout 16 against 8 on the cfg_clk root buffer (open) | release_1 |
+| Insertion delay from each clock pad | at most 3.5 ns | 2.790 (clk_core), 2.629 (clk_adc), 1.093 ns (cfg_clk) | `make check-tree`, release_1 database |
+| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.438 ns clk_core, 0.458 ns clk_adc, 0.049 ns cfg_clk | `make check-tree`, release_1 database |
+| Hold buffers | under 10% of standard-cell area | 2.39% | `make check-tree`, release_1 database |
+| Static IR drop | 3% per rail, fed from the pads | VDD 1.18%, VSS 1.16% | release_1 |
+| DC electromigration | technology LEF limits | worst 93.4% (VSS TopVia1 at the west pad strap) | `make check-em`, release_1 currents |
+| Scan shift | every chain | chains of 4,229 and 4,230 cycles shift exactly | `make check-scan-shift`, release_1 database |
+| Four-state reset | no control output unknown | none unknown | `make check-reset`, commit 62071df |
+| Antenna | no violation | none | release_1 |
+| Routing | no short, signals on Metal1 to Metal5 | passes | release_1 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_1 |
+| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_1 |
+| LVS | match | matches | release_1 |
+| Power | no limit, reported | 91.14 mW (functional mode, typical corner, workload activity) | release_1 |
 
-The figures of signoff_3 come from the flow and testbench of commit 46e889e and the layout it
-built; the project's scripts were run by hand on that database after the run, because
-`make signoff` would have rebuilt the database from the clock tree stage on the later fix. The
-reset figure comes from the RTL simulation of the same commit. The picture is the ECO database.
-CI takes about 12 minutes on 6 threads (11.5 minutes at commit 4dd5f01).
-
-The causes of the misses are in runs/closure_first.rst. The tree stage placed each SRAM's first
-clock buffer at the SRAM's origin, and the ECO step timed its delay cells without wires, so one SRAM
-clock came out 1 ns late. The ADC capture registers at the pads spread the clk_adc tree. Both are
-fixed in the scripts after the run and not yet run through the flow: the next work is one rebuild
-from the clock tree stage, the ECO stage, and a sign-off run. The cause of the VSS drop and current
-on one Metal1 rail under the north SRAMs is not found yet.
+The figures of release_1 come from the flow, testbench and layout of commit e93fe8c, built from a
+fresh clone; the sign-off step ran at commit 62071df, which changed no stage input. The project's
+scripts ran by hand on the same database. The picture is the database of stage `late` on that build.
+Stage `late` then ran on the same build (run late_1, timing checks only): every setup and hold path
+passes, hold +0.011 ns, and only the fanout miss remains. CI takes about 15 minutes on 6 threads
+(14.5 minutes at commit 9c602b0).
 
 ## Use
 
@@ -74,9 +78,10 @@ project's sign-off. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make check-scan-shift` | shifts patterns through both scan chains of the final netlist |
 | `make check-reset` | the four-state reset simulation |
 | `make eco` | the ECO stage on the routed database, which `make final` includes |
+| `make late` | the hold ECO on the routed ECO database, which `make final` includes |
 | `make check-pinout`, `make pinout`, `make board-timing` | checks or regenerates the pad table and the board timing of doc/pinout.rst |
 | `make handoff` | writes the hand-off views under build/handoff and opens each once (`make check-handoff`) |
-| `make layout-picture` | draws doc/layout.png from the ECO database |
+| `make layout-picture` | draws doc/layout.png from the database of stage late, the last routed one |
 | `make signoff` | the whole chain to GDS, the full sign-off run (recorded in runs/signoff.csv), the scripts above and the hand-off views |
 
 ## Layout of the repository
