@@ -59,8 +59,8 @@ The figures of release_1 come from the flow, testbench and layout of commit e93f
 fresh clone; the sign-off step ran at commit 62071df, which changed no stage input. The project's
 scripts ran by hand on the same database. The picture is the database of stage `late` on that build.
 Stage `late` then ran on the same build (run late_1, timing checks only): every setup and hold path
-passes, hold +0.011 ns, and only the fanout miss remains. CI takes about 15 minutes on 6 threads
-(14.5 minutes at commit 9c602b0).
+passes, hold +0.011 ns, and only the fanout miss remains. CI takes 15 to 20 minutes on 6 threads
+(14.5 minutes at commit 9c602b0, 20 minutes at 168eafd).
 
 ## Use
 
