@@ -19,3 +19,4 @@ route_3,e93fe8c,release build through detailed routing (fresh clone),+0.387,0,-0
 eco_2,e93fe8c,ECO stage of the release build,+0.382,0,not judged,0,0 router markers,,"3 SRAM clock pins and 4 ADC capture registers raised, 34 func and 2 shift endpoints delayed, 0 antenna nets; clk_core skew 0.438 ns, clk_adc 0.458 ns (make check-tree); see runs/release_first.rst"
 release_1,e93fe8c,complete sign-off of the release build (fresh clone; sign-off step at 62071df),+0.265,0,-0.036 fast shift,0,0,1060680,"FAIL: slack (one shift-mode hold path, adc0_data[2]) and electrical (fanout 16 against 8 on the cfg_clk root buffer); ir 1.18%, drc, lvs, routing, antenna, clocks, power pass; see runs/release_first.rst"
 late_1,0c6994a,stage late on the release build and sign-off of its timing checks only,+0.266,0,+0.011,0,0 router markers,,"--only slack,electrical,clocks (no sign-off): slack and clocks pass, electrical fails on the cfg_clk root fanout (16 against 8), fixed in the tree stage at 03cf519 and not in this build; no GDS; see runs/release_first.rst"
+late_0,ed4c37f,stage late on the release build (first try),,,,0,,,"stopped by the routed check: the supply pins of its 7 new cells were open, because the ECO routing step connected supplies only inside its antenna loop; decided the global_connect at the start of that step (0c6994a); see runs/release_first.rst"

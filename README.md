@@ -21,12 +21,12 @@ SIGNOFF FAIL on two items and passes every other check, the power grid, DRC and 
   −0.036 ns. Every other setup and hold figure passes, the worst setup +0.265 ns.
 - electrical: the cfg_clk tree's root buffer drives 16 loads against the kit's limit of 8.
 
-Both are fixed in the flow after the run: stage `late` repeats the ECO hold steps on the routed
-and extracted ECO database (commits ed4c37f and 0c6994a), and the tree stage splits any clock
-buffer over the fanout limit (03cf519). Neither fix has been through a complete sign-off run;
-what was run of them is in runs/release_first.rst. `signoff/pending` is empty, because no miss is
-expected on the next run. The next work is one `make signoff` from a fresh clone, and then the
-release.
+Both are fixed in the flow after the run: stage `late` repeats the ECO hold steps on the routed and
+extracted ECO database (commits ed4c37f and 0c6994a), and the tree stage splits any clock buffer
+over the fanout limit (03cf519). Neither fix has been through a complete sign-off run; what was run
+of them is in runs/release_first.rst. `signoff/pending` lists both misses with their figures; each
+row comes off before the next run once the stage reports show its miss gone. The next work is one
+`make signoff` from a fresh clone, and then the release.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
