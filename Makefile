@@ -147,6 +147,14 @@ ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/clock_balance
              flow/stage_checks.tcl
 EXTRACT = RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(OPENROAD) flow/extract.tcl
 ECO_RUN = ECO_SKEW_WINDOW=0.45 ECO_SRAM_ADVANCE=0.06 $(OPENROAD) flow/eco.tcl
+# One hold step, as both ECO stages run it: extract database $(1), time it at the fast corner in the mode
+# of SDC $(5), add its delay cells under the name $(4) and write database $(2); $(3) names its files.
+define eco_hold_step
+STAGE_INPUT=$(1) EXTRACT_SPEF=$(FLOW_BUILD)/$(3).spef $(EXTRACT) -log $(FLOW_BUILD)/$(3)_extract.log
+STAGE_INPUT=$(1) ECO_SPEF_INPUT=$(FLOW_BUILD)/$(3).spef STAGE_OUTPUT=$(2) ECO_STEP=hold ECO_NAME=$(4) \
+  ECO_SDC=$(5) ECO_LIB_FILES="$(FAST_LIB_FILES)" ECO_REPORT=$(FLOW_BUILD)/$(3).rpt \
+  $(ECO_RUN) -log $(FLOW_BUILD)/$(3).log
+endef
 .PHONY: eco
 eco: $(FLOW_BUILD)/8_eco.odb
 
@@ -158,14 +166,8 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/eco.stamp
 	STAGE_INPUT=$(FLOW_BUILD)/7_route.odb ECO_SPEF_INPUT=$(FLOW_BUILD)/eco_tree.spef STAGE_OUTPUT=$(FLOW_BUILD)/8_1_eco_tree.odb ECO_STEP=tree ECO_NAME=tree \
 	  ECO_SDC=$(FUNC_SDC) ECO_LIB_FILES="$(SLOW_LIB_FILES)" ECO_REPORT=$(FLOW_BUILD)/eco_tree.rpt \
 	  $(ECO_RUN) -log $(FLOW_BUILD)/eco_tree.log
-	STAGE_INPUT=$(FLOW_BUILD)/8_1_eco_tree.odb EXTRACT_SPEF=$(FLOW_BUILD)/eco_func.spef $(EXTRACT) -log $(FLOW_BUILD)/eco_func_extract.log
-	STAGE_INPUT=$(FLOW_BUILD)/8_1_eco_tree.odb ECO_SPEF_INPUT=$(FLOW_BUILD)/eco_func.spef STAGE_OUTPUT=$(FLOW_BUILD)/8_2_eco_func.odb ECO_STEP=hold ECO_NAME=func \
-	  ECO_SDC=$(FUNC_SDC) ECO_LIB_FILES="$(FAST_LIB_FILES)" ECO_REPORT=$(FLOW_BUILD)/eco_func.rpt \
-	  $(ECO_RUN) -log $(FLOW_BUILD)/eco_func.log
-	STAGE_INPUT=$(FLOW_BUILD)/8_2_eco_func.odb EXTRACT_SPEF=$(FLOW_BUILD)/eco_shift.spef $(EXTRACT) -log $(FLOW_BUILD)/eco_shift_extract.log
-	STAGE_INPUT=$(FLOW_BUILD)/8_2_eco_func.odb ECO_SPEF_INPUT=$(FLOW_BUILD)/eco_shift.spef STAGE_OUTPUT=$(FLOW_BUILD)/8_3_eco_shift.odb ECO_STEP=hold ECO_NAME=shift \
-	  ECO_SDC=$(SHIFT_SDC) ECO_LIB_FILES="$(FAST_LIB_FILES)" ECO_REPORT=$(FLOW_BUILD)/eco_shift.rpt \
-	  $(ECO_RUN) -log $(FLOW_BUILD)/eco_shift.log
+	$(call eco_hold_step,$(FLOW_BUILD)/8_1_eco_tree.odb,$(FLOW_BUILD)/8_2_eco_func.odb,eco_func,func,$(FUNC_SDC))
+	$(call eco_hold_step,$(FLOW_BUILD)/8_2_eco_func.odb,$(FLOW_BUILD)/8_3_eco_shift.odb,eco_shift,shift,$(SHIFT_SDC))
 	STAGE_INPUT=$(FLOW_BUILD)/8_3_eco_shift.odb STAGE_OUTPUT=$@.new ECO_SPEF=$(FLOW_BUILD)/8_eco.spef \
 	  ECO_ROUTE_REPORT=$(FLOW_BUILD)/eco_route.rpt $(OPENROAD) flow/eco_route.tcl -log $(FLOW_BUILD)/eco_route.log
 	mv $@.new $@
@@ -184,14 +186,8 @@ $(FLOW_BUILD)/late.stamp: $(FLOW_BUILD)/8_eco.odb $(ECO_INPUTS) $(FUNC_SDC) $(SH
 	$(content_stamp)
 
 $(FLOW_BUILD)/9_late.odb: $(FLOW_BUILD)/late.stamp
-	STAGE_INPUT=$(FLOW_BUILD)/8_eco.odb EXTRACT_SPEF=$(FLOW_BUILD)/late_func.spef $(EXTRACT) -log $(FLOW_BUILD)/late_func_extract.log
-	STAGE_INPUT=$(FLOW_BUILD)/8_eco.odb ECO_SPEF_INPUT=$(FLOW_BUILD)/late_func.spef STAGE_OUTPUT=$(FLOW_BUILD)/9_1_late_func.odb ECO_STEP=hold ECO_NAME=late_func \
-	  ECO_SDC=$(FUNC_SDC) ECO_LIB_FILES="$(FAST_LIB_FILES)" ECO_REPORT=$(FLOW_BUILD)/late_func.rpt \
-	  $(ECO_RUN) -log $(FLOW_BUILD)/late_func.log
-	STAGE_INPUT=$(FLOW_BUILD)/9_1_late_func.odb EXTRACT_SPEF=$(FLOW_BUILD)/late_shift.spef $(EXTRACT) -log $(FLOW_BUILD)/late_shift_extract.log
-	STAGE_INPUT=$(FLOW_BUILD)/9_1_late_func.odb ECO_SPEF_INPUT=$(FLOW_BUILD)/late_shift.spef STAGE_OUTPUT=$(FLOW_BUILD)/9_2_late_shift.odb ECO_STEP=hold ECO_NAME=late_shift \
-	  ECO_SDC=$(SHIFT_SDC) ECO_LIB_FILES="$(FAST_LIB_FILES)" ECO_REPORT=$(FLOW_BUILD)/late_shift.rpt \
-	  $(ECO_RUN) -log $(FLOW_BUILD)/late_shift.log
+	$(call eco_hold_step,$(FLOW_BUILD)/8_eco.odb,$(FLOW_BUILD)/9_1_late_func.odb,late_func,late_func,$(FUNC_SDC))
+	$(call eco_hold_step,$(FLOW_BUILD)/9_1_late_func.odb,$(FLOW_BUILD)/9_2_late_shift.odb,late_shift,late_shift,$(SHIFT_SDC))
 	STAGE_INPUT=$(FLOW_BUILD)/9_2_late_shift.odb STAGE_OUTPUT=$@.new ECO_SPEF=$(FLOW_BUILD)/9_late.spef \
 	  ECO_ROUTE_REPORT=$(FLOW_BUILD)/late_route.rpt $(OPENROAD) flow/eco_route.tcl -log $(FLOW_BUILD)/late_route.log
 	mv $@.new $@
