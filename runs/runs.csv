@@ -20,3 +20,5 @@ eco_2,e93fe8c,ECO stage of the release build,+0.382,0,not judged,0,0 router mark
 release_1,e93fe8c,complete sign-off of the release build (fresh clone; sign-off step at 62071df),+0.265,0,-0.036 fast shift,0,0,1060680,"FAIL: slack (one shift-mode hold path, adc0_data[2]) and electrical (fanout 16 against 8 on the cfg_clk root buffer); ir 1.18%, drc, lvs, routing, antenna, clocks, power pass; see runs/release_first.rst"
 late_1,0c6994a,stage late on the release build and sign-off of its timing checks only,+0.266,0,+0.011,0,0 router markers,,"--only slack,electrical,clocks (no sign-off): slack and clocks pass, electrical fails on the cfg_clk root fanout (16 against 8), fixed in the tree stage at 03cf519 and not in this build; no GDS; see runs/release_first.rst"
 late_0,ed4c37f,stage late on the release build (first try),,,,0,,,"stopped by the routed check: the supply pins of its 7 new cells were open, because the ECO routing step connected supplies only inside its antenna loop; decided the global_connect at the start of that step (0c6994a); see runs/release_first.rst"
+release_2,f75c5d7,make signoff from a fresh clone (flow at f75c5d7 with NUM_CORES=12; sign-off step at dc3d0ba with -j 7),+0.199,0,+0.0006 fast,0,0,1060863,"SIGNOFF PASS: 28 passed; every project script passes (skew 0.468/0.453/0.013 ns, insertion 2.812/2.626/1.093 ns, hold cells 2.39%, EM worst 93.4%, scan shift 4229/4230, reset, pinout, handoff 12/12); see runs/release_second.rst"
+release_2r,dc3d0ba,signoff run --release on the release_2 build,+0.199,0,+0.0006 fast,0,0,1060863,"SIGNOFF PASS: 29 passed (record included); see runs/release_second.rst"

@@ -11,56 +11,48 @@ design in IHP SG13G2: 117.5 MHz, a six-tap resampler, eight 512x64 SRAMs and 88 
 ## Status
 
 RTL, reference model and testbench are complete at full size, and the RTL is frozen at commit
-a372b0c with the outline (doc/plan.rst, "RTL freeze"). The chip was built from a fresh clone with
-`build/` empty (commit e93fe8c) through synthesis, placement, clock trees, routing, the scripted ECO
-stage, the seal ring and the fill, and taken through one complete sign-off run, release_1
-(runs/release_first.rst). **It is not signed off, and release 1.0 has not been made.** The run ends
-SIGNOFF FAIL on two items and passes every other check, the power grid, DRC and LVS included:
+a372b0c with the outline (doc/plan.rst, "RTL freeze"). **Release 1.0 is the build of commit f75c5d7
+(sign-off step at dc3d0ba), and the chip is signed off:** one `make signoff` from a fresh clone with
+`build/` empty (run release_2, runs/release_second.rst) ends `SIGNOFF PASS amudarya: 28 passed`, and
+every project script passes; `signoff run --release` on the same build ends `SIGNOFF PASS` with 29
+passed. `signoff/pending` is empty.
 
-- slack: one shift-mode hold path at the fast corner, `adc0_data[2]` into its capture register,
-  −0.036 ns. Every other setup and hold figure passes, the worst setup +0.265 ns.
-- electrical: the cfg_clk tree's root buffer drives 16 loads against the kit's limit of 8.
-
-Both are fixed in the flow after the run: stage `late` repeats the ECO hold steps on the routed and
-extracted ECO database (commits ed4c37f and 0c6994a), and the tree stage splits any clock buffer
-over the fanout limit (03cf519). Neither fix has been through a complete sign-off run; what was run
-of them is in runs/release_first.rst. `signoff/pending` lists both misses with their figures; each
-row comes off before the next run once the stage reports show its miss gone. The next work is one
-`make signoff` from a fresh clone, and then the release.
+Open: the board timing in doc/pinout_timing.rst, the layout picture, and the figures quoted in
+doc/integration.rst and doc/plan.rst still come from the earlier run release_1
+(runs/release_first.rst) and have not been generated again from release_2. The release build ran the
+flow at 12 threads (`make final NUM_CORES=12`), not the Makefile's 6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.4874 | release_1, bench run workload |
+| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.4874 | release_2, bench run workload |
 | Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency |
 | Position update | one cycle | one cycle | unit bench tests/unit/position |
-| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 41,402 logic cells and 54,069 in all synthesized; 55,674 placed after the ECO stage | release_1 |
-| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_1 |
-| Utilization | 53% at the floorplan | 53.09% at the floorplan, 59.06% after the ECO stage | floorplan report, release_1 |
-| Setup, every mode and corner, extracted, 5% OCV | met | +0.265 ns (functional mode, slow corner) | release_1 |
-| Hold, every mode and corner | met | −0.036 ns on one shift-mode path at the fast corner (open); +0.0009 ns in the functional mode | release_1 |
-| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_1 |
-| Port-register skew | 3% of the period | clk_adc 0.401 ns against 1.048 | release_1 |
-| Slew, capacitance and fanout | Liberty limits | no slew or capacitance over; fanout 16 against 8 on the cfg_clk root buffer (open) | release_1 |
-| Insertion delay from each clock pad | at most 3.5 ns | 2.790 (clk_core), 2.629 (clk_adc), 1.093 ns (cfg_clk) | `make check-tree`, release_1 database |
-| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.438 ns clk_core, 0.458 ns clk_adc, 0.049 ns cfg_clk | `make check-tree`, release_1 database |
-| Hold buffers | under 10% of standard-cell area | 2.39% | `make check-tree`, release_1 database |
-| Static IR drop | 3% per rail, fed from the pads | VDD 1.18%, VSS 1.16% | release_1 |
-| DC electromigration | technology LEF limits | worst 93.4% (VSS TopVia1 at the west pad strap) | `make check-em`, release_1 currents |
-| Scan shift | every chain | chains of 4,229 and 4,230 cycles shift exactly | `make check-scan-shift`, release_1 database |
-| Four-state reset | no control output unknown | none unknown | `make check-reset`, commit 62071df |
-| Antenna | no violation | none | release_1 |
-| Routing | no short, signals on Metal1 to Metal5 | passes | release_1 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_1 |
-| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_1 |
-| LVS | match | matches | release_1 |
-| Power | no limit, reported | 91.14 mW (functional mode, typical corner, workload activity) | release_1 |
+| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 41,402 logic cells and 54,069 in all synthesized; 55,693 placed after the ECO stages | release_2 |
+| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_2 |
+| Utilization | 53% at the floorplan | 53.09% at the floorplan, 59.07% after the ECO stages | floorplan report, release_2 |
+| Setup, every mode and corner, extracted, 5% OCV | met | +0.199 ns (functional mode, slow corner) | release_2 |
+| Hold, every mode and corner | met | +0.0006 ns (functional and shift modes, fast corner) | release_2 |
+| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_2 |
+| Port-register skew | 3% of the period | clk_adc 0.397 ns against 1.048 | release_2 |
+| Slew, capacitance and fanout | Liberty limits | none over | release_2 |
+| Insertion delay from each clock pad | at most 3.5 ns | 2.812 (clk_core), 2.626 (clk_adc), 1.093 ns (cfg_clk) | `make check-tree` in release_2 |
+| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.468 ns clk_core, 0.453 ns clk_adc, 0.013 ns cfg_clk | `make check-tree` in release_2 |
+| Hold buffers | under 10% of standard-cell area | 2.39% | `make check-tree` in release_2 |
+| Static IR drop | 3% per rail, fed from the pads | VDD 1.18%, VSS 1.16% | release_2 |
+| DC electromigration | technology LEF limits | worst 93.4% (VSS TopVia1 at the west pad strap) | `make check-em` in release_2 |
+| Scan shift | every chain | chains of 4,229 and 4,230 cycles shift exactly | `make check-scan-shift` in release_2 |
+| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_2 |
+| Antenna | no violation | none | release_2 |
+| Routing | no short, signals on Metal1 to Metal5 | passes | release_2 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_2 |
+| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_2 |
+| LVS | match | matches | release_2 |
+| Power | no limit, reported | 91.15 mW (functional mode, typical corner, workload activity) | release_2 |
 
-The figures of release_1 come from the flow, testbench and layout of commit e93fe8c, built from a
-fresh clone; the sign-off step ran at commit 62071df, which changed no stage input. The project's
-scripts ran by hand on the same database. The picture is the database of stage `late` on that build.
-Stage `late` then ran on the same build (run late_1, timing checks only): every setup and hold path
-passes, hold +0.011 ns, and only the fanout miss remains. CI takes 15 to 20 minutes on 6 threads
-(14.5 minutes at commit 9c602b0, 20 minutes at 168eafd).
+The figures of release_2 come from the flow, testbench and layout of commit f75c5d7, built from a
+fresh clone; the sign-off step and the project's scripts ran in the same `make signoff` at commit
+dc3d0ba, which changed no stage input. The picture is still the database of stage `late` of
+release_1. CI takes about 10 minutes on this machine (559 s at commit f75c5d7).
 
 ## Use
 
