@@ -297,13 +297,11 @@ The figure will change with the next rebuild, so take it from the final sign-off
 Open items and what was not checked
 -----------------------------------
 
-The chip is not signed off. Run release_1 left two items open (runs, "First release run"), both
-fixed in the flow and not yet signed off:
-
-* In scan shift, ``adc0_data[2]`` misses its hold at the fast corner by 0.036 ns, so a tester must
-  hold that input 0.036 ns longer than the other ADC inputs until the fix is signed off.
-* The root buffer of the ``cfg_clk`` tree drives 16 loads against the cell's limit of 8. Its clock
-  skew (0.049 ns) and slew pass.
+The chip is signed off: run release_2 (runs, "Second release run") ends SIGNOFF PASS, and the
+two items that run release_1 left open (an ``adc0_data[2]`` hold miss in scan shift and a 16-load
+``cfg_clk`` root buffer) pass in it. The other figures in these notes still come from run release_1
+and have not been written again from release_2; the board timing in the pinout comes from
+release_2.
 
 These were not checked, by the project or by the sign-off run:
 

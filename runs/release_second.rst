@@ -52,6 +52,8 @@ opened once (12 checks, none left unopened).
 Not done after the run
 ----------------------
 
-The board timing of the pinout (doc/pinout_timing.rst), the layout picture, the integration notes'
-figures and the plan's figures still come from run release_1 and have not been generated again
-from release_2.
+After the run, at commit 5a5f323 in the same clone, ``make board-timing SIGNOFF_RUN_NAME=release_2``
+wrote doc/pinout_timing.rst from this run (``make check-board-timing`` then passed, and its fault
+target failed on a changed slack and a changed margin, as it should), and ``make layout-picture``
+drew doc/layout.png from this build's stage ``late`` database. The integration notes' figures and
+the plan's figures still come from run release_1 and have not been written again from release_2.

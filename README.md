@@ -17,16 +17,16 @@ a372b0c with the outline (doc/plan.rst, "RTL freeze"). **Release 1.0 is the buil
 every project script passes; `signoff run --release` on the same build ends `SIGNOFF PASS` with 29
 passed. `signoff/pending` is empty.
 
-Open: the board timing in doc/pinout_timing.rst, the layout picture, and the figures quoted in
-doc/integration.rst and doc/plan.rst still come from the earlier run release_1
-(runs/release_first.rst) and have not been generated again from release_2. The release build ran the
+Open: the figures quoted in doc/integration.rst (other than its sign-off statement) and doc/plan.rst still come from the earlier run
+release_1 (runs/release_first.rst) and have not been written again from release_2; the board timing
+(doc/pinout_timing.rst) and the layout picture are generated from release_2. The release build ran the
 flow at 12 threads (`make final NUM_CORES=12`), not the Makefile's 6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.4874 | release_2, bench run workload |
-| Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency |
-| Position update | one cycle | one cycle | unit bench tests/unit/position |
+| Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 5a5f323 |
+| Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 5a5f323 |
 | Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 41,402 logic cells and 54,069 in all synthesized; 55,693 placed after the ECO stages | release_2 |
 | Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_2 |
 | Utilization | 53% at the floorplan | 53.09% at the floorplan, 59.07% after the ECO stages | floorplan report, release_2 |
@@ -51,8 +51,9 @@ flow at 12 threads (`make final NUM_CORES=12`), not the Makefile's 6.
 
 The figures of release_2 come from the flow, testbench and layout of commit f75c5d7, built from a
 fresh clone; the sign-off step and the project's scripts ran in the same `make signoff` at commit
-dc3d0ba, which changed no stage input. The picture is still the database of stage `late` of
-release_1. CI takes about 10 minutes on this machine (559 s at commit f75c5d7).
+dc3d0ba, which changed no stage input. The picture is the database of stage `late` of release_2
+(`make layout-picture`), and the board timing was generated from release_2 with `make board-timing`
+at commit 5a5f323. CI takes about 10 minutes on this machine (559 s at commit f75c5d7).
 
 ## Use
 
