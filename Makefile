@@ -1,6 +1,8 @@
 # Amudarya-TBC build
 
-NUM_CORES = 6
+# Flow threads: the placer and router give the same result only at the same count, and the release
+# build (run release_2) ran at 12
+NUM_CORES = 12
 # Where the machine image keeps the flow, the kit and the Python with the klayout module; a bare
 # environment (env -i) gets the same places
 export FLOW_HOME ?= /opt/orfs/flow
@@ -263,6 +265,29 @@ check-em-fault:
 	@if EM_NETS=VDD EM_DB=$(FLOW_BUILD)/6_final.odb EM_IR_DIR=$(FAULTS)/em $(EM_RUN) > $(FAULTS)/em/check.log 2>&1; then \
 	  echo "FAIL check_em passed a current 100 times too high"; exit 1; \
 	else echo "pass check_em fails on a current 100 times too high: $$(grep -m1 '^FAIL' $(FAULTS)/em/check.log)"; fi
+
+# Strict antenna check of the GDS that sign-off reads
+# The kit's antenna deck with a diffusion counted only from the layer that joins it
+# (scripts/check_antenna.py), for the nets into the pads, which the LEF-based check does not judge.
+ANTENNA_OUT = build/antenna
+ANTENNA_RUN = python3 scripts/check_antenna.py --threads $(NUM_CORES)
+.PHONY: check-antenna check-antenna-fault
+check-antenna:
+	@$(ANTENNA_RUN) --gds $(FLOW_BUILD)/6_final.gds --top $(DESIGN_NAME) --out $(ANTENNA_OUT)/chip
+
+# Show that the strict antenna check fails on a bad net and passes a good one
+# Both layouts come from tests/cases/antenna_cases.py: a gate on a long Metal2 wire whose diffusion a
+# Metal3 bridge joins, and the same with a diffusion joined on Metal1 beside the gate.
+check-antenna-fault:
+	@$(PYTHON_EXE) tests/cases/antenna_cases.py $(ANTENNA_OUT)/cases
+	@if $(ANTENNA_RUN) --gds $(ANTENNA_OUT)/cases/antenna_bad.gds --top antenna_case --out $(ANTENNA_OUT)/bad \
+	  > $(ANTENNA_OUT)/bad.log 2>&1; then echo "FAIL check_antenna passed a net joined to its diffusion on Metal3"; exit 1; \
+	elif grep -q "^FAIL  .* antenna markers" $(ANTENNA_OUT)/bad.log; then \
+	  echo "pass check_antenna fails on a net joined to its diffusion on Metal3: $$(grep -m1 '^FAIL' $(ANTENNA_OUT)/bad.log)"; \
+	else echo "FAIL check_antenna failed the bad net for another reason, see $(ANTENNA_OUT)/bad.log"; exit 1; fi
+	@$(ANTENNA_RUN) --gds $(ANTENNA_OUT)/cases/antenna_good.gds --top antenna_case --out $(ANTENNA_OUT)/good \
+	  > $(ANTENNA_OUT)/good.log 2>&1 || { cat $(ANTENNA_OUT)/good.log; echo "FAIL check_antenna failed a net with a diode on Metal1"; exit 1; }
+	@echo "pass check_antenna passes a net with its diffusion joined on Metal1"
 
 # Show that each tree check fails on a bad input
 # The placed database has no tree, and the hold check gets a copy of the tree database with

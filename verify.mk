@@ -31,7 +31,7 @@ coverage:
 # Build the final layout, run every check on it and then the project's own scripts
 # The sign-off run records its figures in runs/signoff.csv. An OPEN verdict exits 0, so only a failure
 # or a failing script stops the target, after every script has run.
-SIGNOFF_SCRIPTS = check-tree check-em check-scan-shift check-reset check-pinout handoff
+SIGNOFF_SCRIPTS = check-tree check-em check-antenna check-scan-shift check-reset check-pinout handoff
 FINAL_TREE = TREE_DB=$(FLOW_BUILD)/6_final.odb TREE_ENV=CHECK_SPEF=$(FLOW_BUILD)/9_late.spef
 signoff: final
 	@failed=0; \
@@ -46,8 +46,10 @@ signoff: final
 # Open items in signoff/pending leave the verdict OPEN, which exits 0, so only a failure stops a step.
 # The sign-off step runs beside the others, whose flow stage is the other long one, and its log is
 # printed when it ends.
-CI_STEPS = check-model unit-fast check-reset ci-flow early
+CI_STEPS = check-model unit-fast check-reset check-antenna-fault ci-flow early
 CI_LOG = build/ci
+# The flow steps run at 6 threads beside the sign-off step's 6
+CI_CORES = 6
 
 .PHONY: ci ci-signoff unit-fast
 ci:
@@ -56,7 +58,7 @@ ci:
 	$(MAKE) --no-print-directory ci-signoff > $(CI_LOG)/ci-signoff.log 2>&1 & signoff_job=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(CI_CORES); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	if wait $$signoff_job; then passed=$$((passed + 1)); signoff_state=""; \
