@@ -5,8 +5,12 @@ Each row is a fault found by working concrete cases through the plan and recompu
 budgets, or by reading a routed chip and its sign-off run, with its fix and the test or run that
 must show the fix holds. Rows R1 to R12 come from the first review of the architecture, rows S1 to
 S6 from a second reading of the plan and the requirements, rows C1 to C10 from a reading of the
-first routed chip and its sign-off run, and rows C11 and C12 from the closure rebuild and the
-release run. A row whose test has not run yet says so in the last column.
+first routed chip and its sign-off run, and rows C11 to C13 from the closure rebuild and the
+release runs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
+test or run that covers it; the complete sign-off of the release build, run release_2 (runs,
+"Second release run"), ends SIGNOFF PASS with every project script passing, and its figures are
+quoted where a row measures something. A row whose test has not run yet says so in the last
+column.
 
 .. list-table::
    :header-rows: 1
@@ -36,24 +40,26 @@ release run. A row whose test has not run yet says so in the last column.
      - serious
      - SRAM clock pins are balanced with the registers. Delay cells (about 1 ns on each of
        about 600 SRAM inputs) close the 1.05 ns hold of ``A_DIN`` at the slow corner.
-     - Skew and hold-buffer area scripts: after the tree 0.383 ns and 1.69%, on the routed
-       parasitics 0.685 ns (over the limit, open) and 1.88%. Sign-off hold misses by 0.006 ns
-       on one SRAM input at the fast corner (open).
+     - Skew and hold-buffer area scripts (``make check-tree``): on the routed parasitics of the
+       first routed chip 0.685 ns, over the limit, which row C4 fixes; in release_2 0.468 ns
+       for clk_core with the SRAM clock pins and 2.39% hold cells. Sign-off ``slack`` in
+       release_2: hold +0.0006 ns, into an SRAM data pin at the fast corner.
    * - R3
      - With the divider on the balanced tree, ``clk_half`` reached the east registers 4.0 to
        4.5 ns after its pad, over the 3.5 ns insertion limit.
      - moderate
      - Superseded by S5: ``clk_half`` is a clock gate high in the clk_core tree, so its sinks
        sit at the same depth as every other clk_core sink.
-     - Insertion-delay script: 2.662 ns for clk_core on the routed parasitics.
+     - Insertion-delay script (``make check-tree``): 2.812 ns for clk_core on the routed
+       parasitics of release_2, against 3.5 ns.
    * - R4
      - No output cell accepts 10 pF under its Liberty limit (16 mA cell 2.1 pF at the slow
        corner), so a stronger cell alone does not solve the load.
      - minor
      - 16 mA cells. Their outside pins are listed under ``[[timing.macro_pin]]`` in the sign-off
        configuration and held to the range of their tables.
-     - Sign-off ``electrical`` on the routed database: the output pads pass under
-       ``[[timing.macro_pin]]``; its open items are SRAM pins, not pads.
+     - Sign-off ``electrical`` in release_2: 19 of 19 items pass, the output pads under
+       ``[[timing.macro_pin]]``.
    * - R5
      - A head-switch test of \|T(n+1) − T(n) − nominal\| flags only the line holding the jump,
        and at 1% tape speed error every line is 18 samples off nominal, so no threshold works.
@@ -158,8 +164,8 @@ release run. A row whose test has not run yet says so in the last column.
      - moderate
      - The toggle ``half_phase`` sits on the balanced tree and enables a clock gate high in the
        tree that makes ``clk_half``.
-     - Skew and insertion scripts: the ``clk_half`` sinks lie inside the clk_core spread
-       after the tree (0.383 ns); on the routed parasitics the spread is 0.685 ns (open).
+     - Skew and insertion scripts (``make check-tree``): the ``clk_half`` sinks lie inside the
+       clk_core spread, 0.468 ns on the routed parasitics of release_2.
    * - S6
      - Coefficients written during ``core_reset`` were acknowledged by the ring but lost,
        because the coefficient bank sat in the held datapath.
@@ -175,7 +181,7 @@ release run. A row whose test has not run yet says so in the last column.
      - The outline of RTL freeze is kept (core 1,955.52 × 1,958.04 um, die 2,716 × 2,722 um) and
        the floorplan takes it as fixed settings (plan, "RTL freeze").
      - Floorplan check, item outline, in CI, which fails on a die one site wider
-       (``make check-faults``). Sign-off goal ``die_area_um2``.
+       (``make check-faults``). Sign-off goal ``die_area_um2`` in release_2: 7,392,952 um².
    * - C2
      - The README and plan quoted 32,672 logic cells from a separate Yosys run, while the flow's
        netlist held 54,069 cells.
@@ -183,7 +189,7 @@ release run. A row whose test has not run yet says so in the last column.
      - The plan quotes the sign-off run's synth_cells and logic_cells and takes the measured size
        as the planned one (plan, "Resampler").
      - Sign-off figures synth_cells and logic_cells, 54,069 and 41,402 (runs, "Closure
-       rebuild").
+       rebuild"), the same in release_2.
    * - C3
      - The port budgets counted from the mean clock arrival at the registers, not from the clock
        pin, which hid the ADC and ring input hold and every shift-mode input hold.
@@ -193,7 +199,9 @@ release run. A row whose test has not run yet says so in the last column.
        are placed at their pads. In test mode ``rst_n`` is bounded by ``set_max_delay`` and its
        removal rests on the rule of the interface, "Scan and test".
      - Sign-off ``sdc`` and ``constrained`` pass (runs, "Closure rebuild"), and the early run in
-       CI. ``slack`` is open for another cause (row C4).
+       CI. Sign-off ``slack`` in release_2 passes in both modes at both corners, and its
+       port-register skew on clk_adc is 0.397 ns against 1.048; the board figures are in the
+       pinout, "Board timing".
    * - C4
      - The clk_core skew on the routed parasitics was 0.685 ns, from an SRAM clock pin at
        1.978 ns to a register behind a clock gate at 2.662 ns. The tree is balanced on placement
@@ -204,34 +212,39 @@ release run. A row whose test has not run yet says so in the last column.
      - ``make check-tree`` on the final database with the ECO stage's SPEF: 1.004 ns on the
        closure rebuild, because the ECO step's cells went 400 um from the tree buffer they fed
        (runs, "Closure rebuild"); 0.438 ns after the fix, which passes (runs, "First release
-       run").
+       run"), and 0.468 ns in release_2, whose sign-off ``slack`` shows setup out of the SRAMs
+       and hold into them met in the same run (setup +0.199 ns, hold +0.0006 ns).
    * - C5
      - Eight SRAM outputs drove over 64 fF and one SRAM input saw a 0.717 ns slew, because the
        first register or driver sat far from the macro pin.
      - moderate
      - Placement pulls the cells on every SRAM data pin to the pin, repair keeps a 20% margin,
        and the ECO stage buffers any pin still over its limit.
-     - Sign-off ``electrical``: no SRAM pin over its limit (runs, "Closure rebuild").
+     - Sign-off ``electrical``: no SRAM pin over its limit (runs, "Closure rebuild"; again in
+       release_2).
    * - C6
      - The north VSS pad strap crossed a VDD core stripe on TopMetal1, and the vias of the north
        and south VSS straps overlapped the grid's own.
      - serious
      - Each strap takes the widest span between the other net's stripes, 3 um clear, and its vias
        skip any place within 1 um of a grid via.
-     - Sign-off ``routing``, ``lvs`` and ``drc`` pass (runs, "Closure rebuild").
+     - Sign-off ``routing``, ``lvs`` and ``drc`` pass (runs, "Closure rebuild"; again in
+       release_2).
    * - C7
      - The 76 signal ports sat on their bond pads' TopMetal2, above the top routing layer.
      - minor
      - Each port is placed on the Metal5 shape of its pad cell's pad pin. The hand-off abstract
        gives the bond pad as the pin.
-     - Sign-off ``routing`` passes, and ``make check-handoff`` reads the abstract.
+     - Sign-off ``routing`` passes (release_2), and ``make check-handoff`` reads the abstract
+       in the same run.
    * - C8
      - Metal2 global density was 34.93% against 35%, and 800 um windows over the logic were under
        25% on Metal2 to Metal5.
      - moderate
      - The project's fill replaces the kit's metal squares outside the SRAMs and pads with shapes
        fitted between the routed wires.
-     - Sign-off ``drc`` with the density deck passes (runs, "Closure rebuild").
+     - Sign-off ``drc`` with the density deck passes (runs, "Closure rebuild"; again in
+       release_2, 0 markers).
    * - C9
      - Three antenna nets, fast-corner hold on an SRAM input and two ADC inputs, and the slew and
        capacitance misses were left after routing.
@@ -239,15 +252,17 @@ release run. A row whose test has not run yet says so in the last column.
      - A scripted ECO stage on the routed database delays every endpoint under the hold margin in
        both modes, buffers the pins over their limits, reroutes and repairs antennas.
      - Sign-off ``antenna`` passes on the ECO database. ``slack`` was open for the cause of row
-       C4 (runs, "Closure rebuild"), and on the release build for one shift-mode hold path, the
-       cause of row C12 (runs, "First release run").
+       C4 (runs, "Closure rebuild"), and on the first release build for one shift-mode hold
+       path, the cause of row C12 (runs, "First release run"). In release_2 ``antenna``,
+       ``slack`` and ``electrical`` pass.
    * - C10
      - Mutants 10, 15 and 22 were reachable in principle, and the general draw was 25 of 30
        against 26.
      - moderate
      - The interface states a lone line's rate. Bench runs ``lone`` and ``relock`` reach mutants
        10 and 15. Mutant 22 changes no output within the interface's clock limits.
-     - Sign-off ``mutants``, 27 of 30 (runs, "Third mutant runs").
+     - Sign-off ``mutants``, 27 of 30 (runs, "Third mutant runs"; again in release_2, with 19
+       of 20 in the second draw).
    * - C11
      - The VSS rail along the north SRAMs lay 0.16 um from their halo, so the grid generator left
        out its vias to the straps and fed 1,600 um of it from its ends: 9.69% static drop and 135%
@@ -258,7 +273,8 @@ release run. A row whose test has not run yet says so in the last column.
        and the stage checks fail on any row rail with more than 120 um between vias (fault
        ``unfed_rail`` of ``make check-faults``).
      - Stage checks: longest stretch 75.6 um on both nets. Sign-off ``ir``: VDD 1.18%, VSS 1.16%,
-       and ``make check-em`` passes, worst 93.4% (runs, "First release run").
+       and ``make check-em`` passes, worst 93.4% (runs, "First release run"; the same in
+       release_2).
    * - C12
      - The ECO stage's hold steps timed the cells of its tree step on placement estimates. One ADC
        capture register's clock, behind three new cells, came out later once routed, and its
@@ -267,12 +283,15 @@ release run. A row whose test has not run yet says so in the last column.
      - Stage ``late`` runs both hold steps again on the routed and extracted ECO database, and the
        ECO routing step connects the new cells' supplies before it routes.
      - Sign-off ``slack`` on the release build after stage ``late`` (timing checks only, run
-       late_1): 42 of 42 items pass, hold +0.011 ns. Not yet through a complete sign-off run.
+       late_1): 42 of 42 items pass, hold +0.011 ns. In release_2, a complete sign-off run of a
+       rebuild with stage ``late``, ``slack`` passes; the shift step of stage ``late`` found no
+       endpoint in its window there.
    * - C13
      - The tree builder left the cfg_clk root buffer with 16 loads against the kit's fanout limit
        of 8, in every mode and corner of sign-off.
      - moderate
      - The tree stage splits any clock buffer over the limit into groups behind copies of the
        driver.
-     - On the release build's tree database the split left no fanout violator. Not yet through a
-       rebuild or a sign-off run.
+     - On the first release build's tree database the split left no fanout violator. In
+       release_2 the tree stage split the root's 16 loads into 2 groups of 8, and sign-off
+       ``electrical`` passes.
