@@ -38,8 +38,8 @@ The chip has a core supply and a pad ring supply, each on three pad pairs.
      -
 
 The three core supply pairs feed a core ring on TopMetal1 and TopMetal2, and the core grid is
-judged with the supply pads as its only sources. In sign-off run release_1 the static drop was
-1.18% on ``VDD`` and 1.16% on ``VSS`` against a limit of 3% (runs, "First release run").
+judged with the supply pads as its only sources. In sign-off run release_3 the static drop was
+1.18% on ``VDD`` and 1.16% on ``VSS`` against a limit of 3% (runs, "Third release run").
 
 Power-up and reset
 ------------------
@@ -260,7 +260,7 @@ A bit set up at ``scan_in[i]`` for a rising edge appears at ``scan_out[i]`` afte
 rising edges. The lockup latches (``sg13g2_dllrq_1``) are transparent while the clock of the
 launching domain is low, so the next domain's registers can take their clock later without a hold
 race. The falling-edge register behind ``out_clk`` is held out of the chains. These lengths are the
-ones the scan shift check measured on the final netlist of the database of run release_1. It shifts
+ones the scan shift check measured on the final netlist of the database of run release_3. It shifts
 a lone one, a lone zero and a pseudo-random run through both chains, in a four-state and a two-state
 simulation. The check holds ``rst_n`` low with ``test_mode`` and ``scan_en`` high, releases it and
 then shifts, and you can use the same order on the tester. The tester timing in scan shift is given
@@ -269,7 +269,7 @@ in the pinout (section "Board timing").
 Power
 -----
 
-Sign-off run release_1 puts the chip at 91.14 mW in the functional mode at the typical corner
+Sign-off run release_3 puts the chip at 91.15 mW in the functional mode at the typical corner
 (1.2 V core, 3.3 V pad ring, 25 °C). The activity comes from the bench run ``workload`` (four
 channels at the nominal rate, 1.13 ms of operation) simulated on the final netlist without cell
 delays. The outputs are loaded by 10 pF each.
@@ -280,17 +280,17 @@ delays. The outputs are loaded by 10 pF each.
    * - Part
      - Power (mW)
    * - Clock network
-     - 38.85
+     - 38.86
    * - Registers
      - 23.77
    * - Combinational logic
-     - 6.18
+     - 6.19
    * - SRAMs
      - 1.85
    * - Pads
      - 20.49
-   * - Total (56.86 internal, 34.26 switching, 0.02 leakage)
-     - 91.14
+   * - Total (56.87 internal, 34.27 switching, 0.02 leakage)
+     - 91.15
 
 The figure will change with the next rebuild, so take it from the final sign-off run.
 
@@ -299,9 +299,9 @@ Open items and what was not checked
 
 The chip is signed off: run release_2 (runs, "Second release run") ends SIGNOFF PASS, and the
 two items that run release_1 left open (an ``adc0_data[2]`` hold miss in scan shift and a 16-load
-``cfg_clk`` root buffer) pass in it. The other figures in these notes still come from run release_1
-and have not been written again from release_2; the board timing in the pinout comes from
-release_2.
+``cfg_clk`` root buffer) pass in it. Run release_3 (runs, "Third release run") rebuilt the same
+flow on another machine and gave the same sign-off figures; the figures in these notes come from
+it, and the board timing in the pinout from release_2.
 
 These were not checked, by the project or by the sign-off run:
 

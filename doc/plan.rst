@@ -635,14 +635,16 @@ inputs changes.
   squares outside the placed cells by a denser pattern, and replaces its Metal2 to Metal5 squares
   outside the SRAMs and pads by shapes fitted between the routed wires.
 
-On the release build (run release_1; runs, "First release run") placement held 50,336 cells at
-54.93%, and the clock trees, repair, the ECO stage and the antenna diodes brought the chip to
-55,674 cells and 1,060,680 um² of standard cells, 59.06% of the core with the SRAMs. Its 1,548
-hold cells take 2.39% of the standard-cell area. On the routed parasitics at the slow corner the
-trees reach their sinks 2.35 to 2.79 ns (clk_core), 2.17 to 2.63 ns (clk_adc) and 1.04 to 1.09 ns
-(cfg_clk) after the pads. The ECO stage raised three SRAM clock pins by one buffer each and four
-ADC capture registers by three cells each, and delayed 36 endpoints for hold. That build had no
-``late`` stage and no fanout split in the tree stage; both came after its sign-off run.
+On the release build (run release_3; runs, "Third release run", which repeats the figures of
+release_2) placement held 50,336 cells at 54.93%, and the clock trees, repair, the ECO stages and
+the antenna diodes brought the chip to 55,693 cells and 1,060,863 um² of standard cells, 59.07% of
+the core with the SRAMs. Its 1,547 hold cells take 2.39% of the standard-cell area. On the routed
+parasitics at the slow corner the trees reach their sinks 2.344 to 2.812 ns (clk_core), 2.173 to
+2.626 ns (clk_adc) and 1.079 to 1.093 ns (cfg_clk) after the pads. The tree stage split the
+cfg_clk root buffer's 16 loads into 2 groups of 8. The ECO stage raised two SRAM clock pins by one
+buffer each and four ADC capture registers by three cells each, and delayed 38 endpoints for hold
+in the functional mode and 3 in the shift mode; stage ``late`` delayed 3 more in the functional
+mode and found none in the shift mode.
 
 Timing plan
 -----------
