@@ -5,7 +5,7 @@ Each row is a fault found by working concrete cases through the plan and recompu
 budgets, or by reading a routed chip and its sign-off run, with its fix and the test or run that
 must show the fix holds. Rows R1 to R12 come from the first review of the architecture, rows S1 to
 S6 from a second reading of the plan and the requirements, rows C1 to C10 from a reading of the
-first routed chip and its sign-off run, and rows C11 to C13 from the closure rebuild and the
+first routed chip and its sign-off run, and rows C11 to C14 from the closure rebuild and the
 release runs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
 test or run that covers it; the complete sign-off of the release build, run release_2 (runs,
 "Second release run"), ends SIGNOFF PASS with every project script passing, and its figures are
@@ -295,3 +295,14 @@ column.
      - On the first release build's tree database the split left no fanout violator. In
        release_2 the tree stage split the root's 16 loads into 2 groups of 8, and sign-off
        ``electrical`` passes.
+   * - C14
+     - The sign-off antenna check judges the routed database on the LEF antenna figures, and the pad
+       cells' LEF has none, so the nets into the pads were not judged. The kit's GDS deck counts a
+       gate as protected by any diffusion on its net, even one that only a higher metal joins.
+     - moderate
+     - ``make check-antenna`` (in ``make signoff``) runs the kit's deck on the GDS with a diffusion
+       counted only from the layer that joins it, and fails on any marker;
+       ``make check-antenna-fault`` (in CI) shows it failing on such a net and passing a good one.
+     - Run release_3 (runs, "Third release run"): no marker at a pad input, but 18 markers on four
+       gates at a hold cell's input and inside one SRAM's pin edge, which both other checks pass.
+       Open: the cause is not found and no fix has run.

@@ -319,5 +319,7 @@ These were not checked, by the project or by the sign-off run:
 * Scan shift is the only test mode that is timed. The capture cycle and the switching of
   ``scan_en`` are not timed, because the shift constraints hold ``scan_en`` high. The netlist was
   proved equivalent to the RTL only with ``scan_en`` and ``test_mode`` low.
-* Antenna rules are not checked at the inputs of the bond pads and the output cells, and the kit's
-  extra DRC rules were not run.
+* The sign-off antenna check does not judge the inputs of the bond pads and the output cells, whose
+  LEF has no antenna figures. The project's strict antenna check on the GDS of release_3 finds no
+  marker there, but fails on four gates elsewhere, at a hold cell's input and inside one SRAM's pin
+  edge (runs, "Third release run"); that is open. The kit's extra DRC rules were not run.

@@ -15,12 +15,24 @@ a372b0c with the outline (doc/plan.rst, "RTL freeze"). **Release 1.0 is the buil
 (sign-off step at dc3d0ba), and the chip is signed off:** one `make signoff` from a fresh clone with
 `build/` empty (run release_2, runs/release_second.rst) ends `SIGNOFF PASS amudarya: 28 passed`, and
 every project script passes; `signoff run --release` on the same build ends `SIGNOFF PASS` with 29
-passed. `signoff/pending` is empty.
+passed. `signoff/pending` is empty. Run release_3 (runs/release_third.rst) made the same build again
+on a replaced machine with `build/` empty and one `make signoff` at commit 2346353: `SIGNOFF PASS
+amudarya: 29 passed` (the lock check ran there), with every sign-off figure equal to release_2's.
 
-Open: the figures quoted in doc/integration.rst (other than its sign-off statement) and doc/plan.rst still come from the earlier run
-release_1 (runs/release_first.rst) and have not been written again from release_2; the board timing
-(doc/pinout_timing.rst) and the layout picture are generated from release_2. The release build ran the
-flow at 12 threads (`make final NUM_CORES=12`), not the Makefile's 6.
+Open: the project's strict antenna check (`make check-antenna`, added after release_2) fails on
+the release_3 GDS: 18 markers on four gates at two places, two inputs of hold cell `hold22504`
+from Metal3 up and two gates inside SRAM `u_core.u_line_store_0` at its pin edge from Metal4 up
+(runs/release_third.rst, "Strict antenna check"). The sign-off antenna check and the kit's own
+antenna deck pass both; the cause is not yet found, and no pad input has a marker. The check stays
+in `make signoff`, which therefore exits with an error after the sign-off run passes.
+
+Not mended in the scripts: stage `late`'s routing step writes its DRC and antenna reports under the
+ECO stage's names (`eco_drc.rpt`, `eco_antenna.rpt`), so the ECO stage's copies are overwritten; the
+port-to-pin loop is written twice (flow/floorplan.tcl and flow/handoff_lef.tcl); scripts/pinout.py and
+scripts/check_em.py each open the database with a preamble of their own.
+
+The release builds ran the flow at 12 threads, which the Makefile now sets (`NUM_CORES`); CI's flow
+steps run at 6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,6 +55,7 @@ flow at 12 threads (`make final NUM_CORES=12`), not the Makefile's 6.
 | Scan shift | every chain | chains of 4,229 and 4,230 cycles shift exactly | `make check-scan-shift` in release_2 |
 | Four-state reset | no control output unknown | none unknown | `make check-reset` in release_2 |
 | Antenna | no violation | none | release_2 |
+| Antenna, strict deck on the GDS, pad inputs included | no marker | 18 markers on 4 gates (a hold-cell input, an SRAM pin edge), open | release_3, `make check-antenna` |
 | Routing | no short, signals on Metal1 to Metal5 | passes | release_2 |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_2 |
 | DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_2 |
@@ -51,9 +64,12 @@ flow at 12 threads (`make final NUM_CORES=12`), not the Makefile's 6.
 
 The figures of release_2 come from the flow, testbench and layout of commit f75c5d7, built from a
 fresh clone; the sign-off step and the project's scripts ran in the same `make signoff` at commit
-dc3d0ba, which changed no stage input. The picture is the database of stage `late` of release_2
+dc3d0ba, which changed no stage input. Run release_3, from the same stage inputs at commit 2346353,
+gave the same figures; the power breakdown in doc/integration.rst and the stage figures in
+doc/plan.rst are quoted from it. The picture is the database of stage `late` of release_2
 (`make layout-picture`), and the board timing was generated from release_2 with `make board-timing`
-at commit 5a5f323. CI takes about 10 minutes on this machine (559 s at commit f75c5d7).
+at commit 5a5f323. CI takes 10 to 30 minutes on these machines (559 s at commit f75c5d7 on the
+earlier one; 1,719 s at commit 2346353 on this one, beside the release_3 sign-off run).
 
 ## Use
 
