@@ -305,4 +305,5 @@ column.
        ``make check-antenna-fault`` (in CI) shows it failing on such a net and passing a good one.
      - Run release_3 (runs, "Third release run"): no marker at a pad input, but 18 markers on four
        gates at a hold cell's input and inside one SRAM's pin edge, which both other checks pass.
-       Open: the cause is not found and no fix has run.
+       Their nets stand at 196.9 and 194.9 against 200 on the LEF figures: antenna repair keeps no
+       margin. Open: the fix (a ratio margin at the last routing step) has not been made or run.

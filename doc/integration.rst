@@ -322,4 +322,5 @@ These were not checked, by the project or by the sign-off run:
 * The sign-off antenna check does not judge the inputs of the bond pads and the output cells, whose
   LEF has no antenna figures. The project's strict antenna check on the GDS of release_3 finds no
   marker there, but fails on four gates elsewhere, at a hold cell's input and inside one SRAM's pin
-  edge (runs, "Third release run"); that is open. The kit's extra DRC rules were not run.
+  edge, on two nets that the LEF-based check puts at 97 to 98% of the limit (runs, "Third release
+  run"); that is open. The kit's extra DRC rules were not run.

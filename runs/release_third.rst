@@ -75,10 +75,17 @@ a joined diffusion):
   Metal4 up; the nearest pins are ``A_BIST_BM[33]`` (a tied BIST input), ``A_DOUT[33]`` and
   ``A_BM[33]``. Which pin's net reaches these gates was not traced.
 
-No marker lies at a pad input. The deck gives no ratio with a marker, so how far each gate is over
-200 is not known. The sign-off antenna check (check_antennas on the LEF figures) and the kit's own
-deck pass both places. The cause was not found in this session: either the LEF antenna figures of
-these pins and cells differ from their drawn gates, or the LEF-based check models the partial
-areas otherwise. The check stays in ``make signoff`` as a listed miss. The next step is to read
-each net's layer areas against its gate, and to add a diode at each such input in the ECO
-routing step, before a rebuild.
+No marker lies at a pad input. The deck gives no ratio with a marker. The sign-off antenna check
+and the kit's own deck pass both places. After the run, ``check_antennas -net ... -verbose`` on the
+final database (read) gives the LEF-based cumulative ratios of the two nets that reach these gates:
+
+- ``u_core.u_replace_store_3.memory_data[27]`` into ``hold22504/A``: 61.3 on Metal2, 196.9 with
+  Metal3, against 200; the driver joins at Metal4;
+- ``net564`` (a tie net) into ``A_BIST_BM[33]`` of ``u_line_store_0``'s SRAM: 75.4 with Metal3,
+  194.9 with Metal4, against 200.
+
+Both nets are within 3% of the limit on the LEF figures, and the deck's drawn gate and metal areas
+put them at or over it; the repairs in the route and ECO routing steps leave no margin under the
+limit at the final check. The check stays in ``make signoff`` as a listed miss. The fix, not made
+or run yet, is to repair antennas with a ratio margin at the last routing step, so that no net ends
+near the limit on the LEF figures, and then rebuild and run the strict check again.

@@ -23,7 +23,9 @@ Open: the project's strict antenna check (`make check-antenna`, added after rele
 the release_3 GDS: 18 markers on four gates at two places, two inputs of hold cell `hold22504`
 from Metal3 up and two gates inside SRAM `u_core.u_line_store_0` at its pin edge from Metal4 up
 (runs/release_third.rst, "Strict antenna check"). The sign-off antenna check and the kit's own
-antenna deck pass both; the cause is not yet found, and no pad input has a marker. The check stays
+antenna deck pass both, and no pad input has a marker. On the LEF figures the two nets stand at
+196.9 and 194.9 against 200, so the cause is repair without a margin under the limit; the fix (a
+ratio margin at the last routing step, then a rebuild) is not made yet. The check stays
 in `make signoff`, which therefore exits with an error after the sign-off run passes.
 
 Not mended in the scripts: stage `late`'s routing step writes its DRC and antenna reports under the
