@@ -171,7 +171,7 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call eco_hold_step,$(FLOW_BUILD)/8_1_eco_tree.odb,$(FLOW_BUILD)/8_2_eco_func.odb,eco_func,func,$(FUNC_SDC))
 	$(call eco_hold_step,$(FLOW_BUILD)/8_2_eco_func.odb,$(FLOW_BUILD)/8_3_eco_shift.odb,eco_shift,shift,$(SHIFT_SDC))
 	STAGE_INPUT=$(FLOW_BUILD)/8_3_eco_shift.odb STAGE_OUTPUT=$@.new ECO_SPEF=$(FLOW_BUILD)/8_eco.spef \
-	  ECO_ROUTE_REPORT=$(FLOW_BUILD)/eco_route.rpt $(OPENROAD) flow/eco_route.tcl -log $(FLOW_BUILD)/eco_route.log
+	  ECO_ROUTE_NAME=eco ECO_ROUTE_REPORT=$(FLOW_BUILD)/eco_route.rpt $(OPENROAD) flow/eco_route.tcl -log $(FLOW_BUILD)/eco_route.log
 	mv $@.new $@
 
 # Hold ECO on the routed ECO database
@@ -179,8 +179,8 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/eco.stamp
 # routed only at its end. In the first release run the routed clock of one ADC capture register, behind
 # three new cells, came out later than estimated, and its shift-mode input hold missed by 0.036 ns at
 # the fast corner. The same two hold steps therefore run again on the routed and extracted ECO
-# database, and the ECO routing step routes the few nets they change. Its router and antenna reports
-# take the place of the ECO stage's.
+# database, and the ECO routing step routes the few nets they change, with its router and antenna
+# reports under the stage's own name.
 .PHONY: late
 late: $(FLOW_BUILD)/9_late.odb
 
@@ -191,7 +191,7 @@ $(FLOW_BUILD)/9_late.odb: $(FLOW_BUILD)/late.stamp
 	$(call eco_hold_step,$(FLOW_BUILD)/8_eco.odb,$(FLOW_BUILD)/9_1_late_func.odb,late_func,late_func,$(FUNC_SDC))
 	$(call eco_hold_step,$(FLOW_BUILD)/9_1_late_func.odb,$(FLOW_BUILD)/9_2_late_shift.odb,late_shift,late_shift,$(SHIFT_SDC))
 	STAGE_INPUT=$(FLOW_BUILD)/9_2_late_shift.odb STAGE_OUTPUT=$@.new ECO_SPEF=$(FLOW_BUILD)/9_late.spef \
-	  ECO_ROUTE_REPORT=$(FLOW_BUILD)/late_route.rpt $(OPENROAD) flow/eco_route.tcl -log $(FLOW_BUILD)/late_route.log
+	  ECO_ROUTE_NAME=late ECO_ROUTE_REPORT=$(FLOW_BUILD)/late_route.rpt $(OPENROAD) flow/eco_route.tcl -log $(FLOW_BUILD)/late_route.log
 	mv $@.new $@
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/9_late.odb flow/final.tcl flow/stage_checks.tcl $(STAGE_COMMON) FORCE
@@ -271,7 +271,7 @@ check-em-fault:
 # (scripts/check_antenna.py), for the nets into the pads, which the LEF-based check does not judge.
 ANTENNA_OUT = build/antenna
 ANTENNA_RUN = python3 scripts/check_antenna.py --threads $(NUM_CORES)
-.PHONY: check-antenna check-antenna-fault
+.PHONY: check-antenna check-antenna-fault check-antenna-report
 check-antenna:
 	@$(ANTENNA_RUN) --gds $(FLOW_BUILD)/6_final.gds --top $(DESIGN_NAME) --out $(ANTENNA_OUT)/chip
 
@@ -288,6 +288,10 @@ check-antenna-fault:
 	@$(ANTENNA_RUN) --gds $(ANTENNA_OUT)/cases/antenna_good.gds --top antenna_case --out $(ANTENNA_OUT)/good \
 	  > $(ANTENNA_OUT)/good.log 2>&1 || { cat $(ANTENNA_OUT)/good.log; echo "FAIL check_antenna failed a net with a diode on Metal1"; exit 1; }
 	@echo "pass check_antenna passes a net with its diffusion joined on Metal1"
+
+# Reader of the routed stages' antenna margin, on a written report and two bad ones
+check-antenna-report:
+	@ANTENNA_REPORT_OUT=$(ANTENNA_OUT)/report tclsh tests/antenna_report.tcl
 
 # Show that each tree check fails on a bad input
 # The placed database has no tree, and the hold check gets a copy of the tree database with

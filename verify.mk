@@ -30,23 +30,28 @@ coverage:
 
 # Build the final layout, run every check on it and then the project's own scripts
 # The sign-off run records its figures in runs/signoff.csv. An OPEN verdict exits 0, so only a failure
-# or a failing script stops the target, after every script has run.
-SIGNOFF_SCRIPTS = check-tree check-em check-antenna check-scan-shift check-reset check-pinout handoff
+# or a failing script stops the target, after every script has run. The strict antenna check runs on
+# about one core for two hours, so it starts beside the sign-off step and its log is printed last.
+SIGNOFF_SCRIPTS = check-tree check-em check-scan-shift check-reset check-pinout handoff
 FINAL_TREE = TREE_DB=$(FLOW_BUILD)/6_final.odb TREE_ENV=CHECK_SPEF=$(FLOW_BUILD)/9_late.spef
 signoff: final
-	@failed=0; \
+	@failed=0; mkdir -p $(ANTENNA_OUT); \
+	$(MAKE) --no-print-directory check-antenna > $(ANTENNA_OUT)/signoff.log 2>&1 & antenna_job=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record || failed=1; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step $(FINAL_TREE) || { failed=1; echo "signoff: $$step FAILED"; }; \
 	done; \
+	echo "signoff: check-antenna"; \
+	if wait $$antenna_job; then cat $(ANTENNA_OUT)/signoff.log; \
+	else cat $(ANTENNA_OUT)/signoff.log; failed=1; echo "signoff: check-antenna FAILED"; fi; \
 	test $$failed -eq 0
 
 # Continuous integration
 # Open items in signoff/pending leave the verdict OPEN, which exits 0, so only a failure stops a step.
 # The sign-off step runs beside the others, whose flow stage is the other long one, and its log is
 # printed when it ends.
-CI_STEPS = check-model unit-fast check-reset check-antenna-fault ci-flow early
+CI_STEPS = check-model unit-fast check-reset check-antenna-fault check-antenna-report ci-flow early
 CI_LOG = build/ci
 # The flow steps run at 6 threads beside the sign-off step's 6
 CI_CORES = 6

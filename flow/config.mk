@@ -82,6 +82,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 
+# Antenna repair margin
+# Every routed stage repairs each net to this percentage under its limit on the LEF figures. The drawn
+# layout adds metal that those figures leave out, a cell's own Metal1 on its input pin (3.9 points of
+# ratio on sg13g2_dlygate4sd3_1, 5.3 at most in the library) and an SRAM's Metal1 and Metal2 behind its
+# pin (5.4 points on A_BIST_BM[33]). In release 1.0 this put two nets left at 196.9 and 194.9 over the
+# limit of 200 on the strict deck. The margin of 10% is 20 points.
+export ANTENNA_RATIO_MARGIN = 10
+
 # Placement
 export PLACE_DENSITY = 0.60
 

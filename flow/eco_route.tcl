@@ -27,17 +27,13 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
 report_runtime "eco global route" $start
 
 # Route in detail
-set drc_report $::env(FLOW_BUILD)/eco_drc.rpt
+set prefix $::env(ECO_ROUTE_NAME)
+set drc_report $::env(FLOW_BUILD)/${prefix}_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 
-# Repair the antennas left after routing
-# The diodes go in and the router mends their nets, twice at most.
-for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 10
-  global_connect
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-}
-set antenna_nets [check_antennas -report_file $::env(FLOW_BUILD)/eco_antenna.rpt]
+# Repair antennas to the margin
+set antenna_worst [repair_antenna_margin $::env(ANTENNA_RATIO_MARGIN) $drc_report $::env(FLOW_BUILD)/${prefix}_antenna_all.rpt]
+set antenna_nets [check_antennas -report_file $::env(FLOW_BUILD)/${prefix}_antenna.rpt]
 report_runtime "eco detailed route" $start
 
 # Count the router's markers and check the routed layout
@@ -58,6 +54,7 @@ foreach corner {slow fast} {
 set lines {}
 lappend lines [format "router markers      %8d" $markers]
 lappend lines [format "antenna nets        %8d" $antenna_nets]
+lappend lines [antenna_margin_line $antenna_worst]
 lappend lines [format "setup        WNS %8.3f ns  TNS %10.3f ns" [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
 set report [open $::env(ECO_ROUTE_REPORT) w]
 foreach line $lines {

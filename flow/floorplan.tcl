@@ -127,26 +127,7 @@ remove_io_rows
 # Put each port on its pad cell's pad pin
 # The bond pad places the port on its TopMetal2 square, above the top routing layer, so the port moves
 # to the Metal5 shape of the pad cell's own pin edge, which the bond pad abuts.
-set tech [[ord::get_db] getTech]
-set port_layer [$tech findLayer Metal5]
-foreach bterm [$block getBTerms] {
-  set pad_pin ""
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-      set pad_pin $iterm
-    }
-  }
-  if {$pad_pin eq ""} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    odb::dbBPin_destroy $bpin
-  }
-  set bpin [odb::dbBPin_create $bterm]
-  set box [$pad_pin getBBox]
-  odb::dbBox_create $bpin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  $bpin setPlacementStatus FIRM
-}
+pin_ports_on_pads sg13g2_IOPad* Metal5
 
 # Find the SRAMs
 set stores {}

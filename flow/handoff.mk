@@ -87,7 +87,7 @@ $(HANDOFF_NAME)_%.sdc: constraints/%.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) flow/hand
 	$(call handoff_written,$@)
 
 # Abstract
-$(HANDOFF_NAME).lef: $(HANDOFF_DB) flow/handoff_lef.tcl
+$(HANDOFF_NAME).lef: $(HANDOFF_DB) flow/handoff_lef.tcl flow/common.tcl
 	$(call handoff_inputs,$<)
 	$(call handoff_run,HANDOFF_DB=$< HANDOFF_LEF=$@ $(HANDOFF_OPENROAD) flow/handoff_lef.tcl,lef)
 	$(call handoff_written,$@)

@@ -112,10 +112,26 @@ foreach bterm [$block getBTerms] {
   }
 }
 set pulled_sram 0
+set pulled_tie 0
 foreach sram $srams {
   foreach iterm [$sram getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {[$iterm getNet] eq "NULL" || ![regexp {^A_D(OUT|IN)\[} $pin]} {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+
+    # Pull each SRAM tie cell to its pin
+    # Global placement left half of them over 50 um from their pins and some 600 um away, and such a
+    # long constant net into an SRAM gate came within 3% of the antenna limit in release 1.0.
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      if {[llength [[$iterm getNet] getITerms]] == 2} {
+        pull_cell [$driver getInst] {*}[pin_front $sram $iterm [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 4.0}]]]
+        incr pulled_tie
+      }
+      continue
+    }
+    if {![regexp {^A_D(OUT|IN)\[} $pin]} {
       continue
     }
     set target [pin_front $sram $iterm [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 4.0}]]]
@@ -134,7 +150,7 @@ foreach sram $srams {
     }
   }
 }
-puts "pulled $pulled_adc ADC capture registers to their pads and $pulled_sram cells to SRAM data pins"
+puts "pulled $pulled_adc ADC capture registers to their pads, $pulled_sram cells to SRAM data pins and $pulled_tie tie cells to SRAM pins"
 
 # Reorder the scan chains by location
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {

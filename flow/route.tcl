@@ -62,7 +62,7 @@ puts [format "after repair: setup WNS %.3f ns, hold WNS slow %.3f ns, fast %.3f 
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
 # Repair antennas on the global routes
-repair_antennas $::env(ANTENNA_DIODE) -iterations 3
+repair_antennas_to_margin $::env(ANTENNA_RATIO_MARGIN) -iterations 3
 global_connect
 if {[check_legal]} {
   error "placement is not legal after antenna repair"
@@ -75,12 +75,8 @@ set drc_report $::env(FLOW_BUILD)/route_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $::env(FLOW_BUILD)/route_maze.log \
   -drc_report_iter_step 10 -verbose 1
 
-# Repair antennas that the detailed routes break
-if {[check_antennas]} {
-  repair_antennas $::env(ANTENNA_DIODE)
-  global_connect
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-}
+# Repair antennas to the margin on the detailed routes
+set antenna_worst [repair_antenna_margin $::env(ANTENNA_RATIO_MARGIN) $drc_report $::env(FLOW_BUILD)/route_antenna_all.rpt]
 set antenna_nets [check_antennas -report_file $::env(FLOW_BUILD)/route_antenna.rpt]
 report_runtime "detailed route" $start
 
@@ -102,6 +98,7 @@ foreach corner {slow fast} {
 set lines {}
 lappend lines [format "router markers      %8d" $markers]
 lappend lines [format "antenna nets        %8d" $antenna_nets]
+lappend lines [antenna_margin_line $antenna_worst]
 foreach {corner side label} {slow -max "setup" slow -min "hold (slow)" fast -min "hold (fast)"} {
   lappend lines [format "%-12s WNS %8.3f ns  TNS %10.3f ns" $label \
     [sta::worst_slack $side -corner $corner] [sta::total_negative_slack $side -corner $corner]]

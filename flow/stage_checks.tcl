@@ -149,3 +149,118 @@ proc check_routed {} {
   }
   return $failures
 }
+
+# Return the highest antenna ratio in a verbose check_antennas report as a fraction of its limit
+# The report gives every gate of every net with each ratio on the LEF figures and the limit that
+# applies to it. A limit of zero means that the rule does not apply on that layer.
+proc read_antenna_report {report} {
+  set channel [open $report]
+  set worst [list 0.0 "" "" "" ""]
+  set net ""
+  set pin ""
+  set layer ""
+  set ratio ""
+  set ratios 0
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    switch -glob -- $line {
+      "" {}
+      "Required ratio:*" {
+        if {[scan $line "Required ratio: %f (%\[^)\])" limit rule] != 2 || $ratio eq "" || $pin eq ""} {
+          close $channel
+          error "antenna report $report: limit line not understood at net $net: $line"
+        }
+        if {$limit > 0 && $ratio / $limit > [lindex $worst 0]} {
+          set worst [list [expr {$ratio / $limit}] $net $pin $layer $rule]
+        }
+        set ratio ""
+        incr ratios
+      }
+      "*area ratio:*" {
+        if {[scan [string range $line [string first ":" $line]+1 end] %f ratio] != 1} {
+          close $channel
+          error "antenna report $report: ratio line not understood at net $net: $line"
+        }
+      }
+      "Net: *" {
+        set net [string range $line 5 end]
+        set pin ""
+      }
+      "Pin: *" {
+        set pin [lindex [split [string trim [string range $line 4 end]]] 0]
+      }
+      "Layer: *" {
+        set layer [string range $line 7 end]
+      }
+      default {
+        close $channel
+        error "antenna report $report: line not understood: $line"
+      }
+    }
+  }
+  close $channel
+  if {$ratios == 0} {
+    error "antenna report $report lists no ratio"
+  }
+  return $worst
+}
+
+# Return the highest antenna ratio of the loaded database, with its net, pin, layer and rule
+# The verbose report runs to some 170 MB at the top, so it is removed once read.
+proc antenna_margin {report} {
+  check_antennas -verbose -report_file $report
+  set worst [read_antenna_report $report]
+  file delete $report
+  return $worst
+}
+
+# Repair antennas with each area ratio limit lowered by a margin
+# On detailed routes repair_antennas -ratio_margin left a net at 99.7% of its limit alone, so the
+# limits themselves are lowered for the repair and put back after it.
+proc repair_antennas_to_margin {margin args} {
+  set saved {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {![$layer hasDefaultAntennaRule]} {
+      continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    lappend saved [list $rule [$rule getPAR] [$rule getCAR]]
+    $rule setPAR [expr {[$rule getPAR] * (1.0 - $margin / 100.0)}]
+    $rule setCAR [expr {[$rule getCAR] * (1.0 - $margin / 100.0)}]
+  }
+  set failed [catch {repair_antennas $::env(ANTENNA_DIODE) {*}$args} message]
+  foreach item $saved {
+    lassign $item rule par car
+    $rule setPAR $par
+    $rule setCAR $car
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Repair antennas to the margin on the detailed routes and route the repaired nets again
+# A net that the router leaves just under a limit on the LEF figures can stand over it in the drawn
+# layout, so the margin applies after the last detailed routing whether or not the plain check finds
+# a violation. Each pass costs a detailed routing run, so it runs only where a net stands inside the
+# margin, twice at most.
+proc repair_antenna_margin {margin drc_report scratch} {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set worst [antenna_margin $scratch]
+    puts [format "antenna margin pass %d: highest ratio %.1f%% of its limit (%s, %s, %s, %s)" \
+      $pass [expr {100.0 * [lindex $worst 0]}] {*}[lrange $worst 1 end]]
+    if {[lindex $worst 0] <= 1.0 - $margin / 100.0} {
+      return $worst
+    }
+    repair_antennas_to_margin $margin
+    global_connect
+    detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  }
+  return [antenna_margin $scratch]
+}
+
+# Format the highest antenna ratio for a stage report
+proc antenna_margin_line {worst} {
+  return [format "antenna ratio max   %7.1f%% of limit (%s, %s, %s, %s)" \
+    [expr {100.0 * [lindex $worst 0]}] {*}[lrange $worst 1 end]]
+}

@@ -4,7 +4,7 @@ import csv
 import os
 import sys
 
-import odb
+from design_db import open_block
 
 
 def fail(message):
@@ -175,12 +175,8 @@ def main():
     lef_path = os.environ.get("EM_LEF", "")
     nets = os.environ.get("EM_NETS", "VDD VSS").split()
     limits, kinds = read_limits(lef_path)
-    if not os.path.exists(database):
-        fail(f"{database} does not exist")
     print(f"check {database} with the currents in {ir_folder}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, database)
-    block = db.getChip().getBlock()
+    block = open_block(database, fail)
     dbu = block.getDbUnitsPerMicron()
     failures = 0
     print("indexing the cells")

@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-import odb
+from design_db import open_block
 
 SIDES = ["west", "north", "east", "south"]
 
@@ -56,12 +56,8 @@ def function(name):
 database = os.environ.get("PINOUT_DB", "build/flow/6_final.odb")
 output = os.environ.get("PINOUT_OUTPUT", "doc/pinout_pads.rst")
 compared = os.environ.get("PINOUT_CHECK")
-if not os.path.isfile(database):
-    fail(f"{database} does not exist")
 print(f"pinout: reading {database}")
-db = odb.dbDatabase.create()
-odb.read_db(db, database)
-block = db.getChip().getBlock()
+block = open_block(database, fail)
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 
