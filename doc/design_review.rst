@@ -306,4 +306,5 @@ column.
      - Run release_3 (runs, "Third release run"): no marker at a pad input, but 18 markers on four
        gates at a hold cell's input and inside one SRAM's pin edge, which both other checks pass.
        Their nets stand at 196.9 and 194.9 against 200 on the LEF figures: antenna repair keeps no
-       margin. Open: the fix (a ratio margin at the last routing step) has not been made or run.
+       margin. Run release_101 (runs, "Release 1.0.1 run"), with repair to 10% under each limit
+       and the SRAM tie cells at their pins: no marker.

@@ -320,7 +320,6 @@ These were not checked, by the project or by the sign-off run:
   ``scan_en`` are not timed, because the shift constraints hold ``scan_en`` high. The netlist was
   proved equivalent to the RTL only with ``scan_en`` and ``test_mode`` low.
 * The sign-off antenna check does not judge the inputs of the bond pads and the output cells, whose
-  LEF has no antenna figures. The project's strict antenna check on the GDS of release_3 finds no
-  marker there, but fails on four gates elsewhere, at a hold cell's input and inside one SRAM's pin
-  edge, on two nets that the LEF-based check puts at 97 to 98% of the limit (runs, "Third release
-  run"); that is open. The kit's extra DRC rules were not run.
+  LEF has no antenna figures. The project's strict antenna check on the GDS of release_101 finds no
+  marker anywhere (runs, "Release 1.0.1 run"). Every net stands at most at 89.8% of its limit on
+  the LEF figures. The kit's extra DRC rules were not run.

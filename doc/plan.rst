@@ -607,7 +607,8 @@ inputs changes.
   twin and stitches two chains by place and clock domain, with a lockup latch where the tree
   changes.
 * Placement: global placement at a density of 0.60, design repair, the ADC capture registers
-  pulled to their pads and the cells on every SRAM data pin pulled to the pin, then legalisation.
+  pulled to their pads, and the cells on every SRAM data pin and the tie cell of every tied SRAM
+  pin pulled to the pin, then legalisation.
 * Clock trees: the tree builder with clusters of 8 sinks and buffers 100 um apart. The project's
   balancing then centres every clk_core branch (the gated ``clk_half`` branches, the SRAM clock
   pins and the falling-edge ``out_clk`` register) on the main tree, by delay cells in front of an
@@ -618,6 +619,8 @@ inputs changes.
   0.05 ns, and hold again in the shift mode in a session of its own.
 * Routing: global routing with capacity adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
   above, repair on the global routes, antenna repair, detailed routing and antenna repair again.
+  Both antenna repairs work to a margin of 10% under every area ratio limit (see "Antenna
+  margin").
 * ECO stage, on the routed database: three steps, each on parasitics extracted in a session of
   its own with the kit's rules. The tree step (slow corner, functional mode) raises each SRAM clock
   pin to the latest register less 0.45 ns, never above its capture registers less 0.06 ns, raises
@@ -625,7 +628,7 @@ inputs changes.
   limit and any pad output to the core over 90% of its 1.2 ns limit. The two hold steps (fast
   corner, functional and shift modes) delay every endpoint under the 0.05 ns margin. The ECO
   routing step then connects the new cells' supplies, routes the changed nets, keeps every other
-  route and repairs antennas.
+  route and repairs antennas to the same margin.
 * Late hold ECO, on the routed ECO database: the two hold steps again, now on extracted parasitics
   for every net, and the same routing step. The ECO stage's hold steps time the nets of its tree
   step on placement estimates, and one such clock came out late enough to miss a hold path by
@@ -645,6 +648,36 @@ cfg_clk root buffer's 16 loads into 2 groups of 8. The ECO stage raised two SRAM
 buffer each and four ADC capture registers by three cells each, and delayed 38 endpoints for hold
 in the functional mode and 3 in the shift mode; stage ``late`` delayed 3 more in the functional
 mode and found none in the shift mode.
+
+SRAM constant pins
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM has 207 pins held constant by the RTL: ``A_DLY`` and the 64 bits of ``A_BM`` high, and
+the BIST port (``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, 9
+address bits and 64 bits each of ``A_BIST_DIN`` and ``A_BIST_BM``) low. Synthesis adds the
+``A_DIN`` bits whose data is constant, 3 on a line store and 4 on a replacement store. The
+floorplan gives every such pin a tie cell of its own (``sg13g2_tiehi`` or ``sg13g2_tielo``), so no constant net joins two
+pins. Global placement treats these cells as free and left 908 of the 1,684 tie nets over 50 um
+long, some of them 600 um. One of these nets climbed to Metal4 and ended at 194.9 against the
+antenna limit of 200 in release 1.0. The placement stage therefore pulls every tie cell to the
+front of its pin, 24 um out from the SRAM edge, as it does the cells on the data pins, and the
+legaliser finds each a site nearby. The longest tie net is then 38 um.
+
+Antenna margin
+~~~~~~~~~~~~~~
+
+The flow judges antennas on the LEF figures, which leave out metal that the drawn layout has: a
+cell's own Metal1 on its input pin (3.9 ratio points on ``sg13g2_dlygate4sd3_1``, 5.3 at most in
+the library) and an SRAM's Metal1 and Metal2 behind its pin (5.4 points on ``A_BIST_BM[33]``). In
+release 1.0 two nets left at 196.9 and 194.9 on the LEF figures therefore stood at 200.8 and 200.3
+in the drawn layout, over the limit of 200, and the strict antenna deck marked them. Every routed
+stage (routing, the ECO stage's routing step and stage ``late``'s) now repairs antennas after its
+last detailed routing with each area ratio limit lowered by 10%, which is 20 points on the limit of
+200, whether or not the plain check finds a violation. The repaired nets are routed again, twice at
+most. ``repair_antennas -ratio_margin`` left a net at 99.7% of its limit alone on detailed routes,
+so the flow lowers the limits in the session for the repair and puts them back before the
+database is written. Each routed stage's report gives its highest ratio as a fraction of the limit,
+with net, pin, layer and rule.
 
 Timing plan
 -----------

@@ -19,19 +19,25 @@ passed. `signoff/pending` is empty. Run release_3 (runs/release_third.rst) made 
 on a replaced machine with `build/` empty and one `make signoff` at commit 2346353: `SIGNOFF PASS
 amudarya: 29 passed` (the lock check ran there), with every sign-off figure equal to release_2's.
 
-Open: the project's strict antenna check (`make check-antenna`, added after release_2) fails on
-the release_3 GDS: 18 markers on four gates at two places, two inputs of hold cell `hold22504`
-from Metal3 up and two gates inside SRAM `u_core.u_line_store_0` at its pin edge from Metal4 up
-(runs/release_third.rst, "Strict antenna check"). The sign-off antenna check and the kit's own
-antenna deck pass both, and no pad input has a marker. On the LEF figures the two nets stand at
-196.9 and 194.9 against 200, so the cause is repair without a margin under the limit; the fix (a
-ratio margin at the last routing step, then a rebuild) is not made yet. The check stays
-in `make signoff`, which therefore exits with an error after the sign-off run passes.
+**Release 1.0.1 is the build of commit eb7186e:** one `make signoff` from a fresh clone with
+`build/` empty (run release_101, runs/release_101.rst, 4 h 8 min) ends `SIGNOFF PASS amudarya: 28
+passed`, every project script passes, the strict antenna check of the GDS finds no marker, and the
+target exits 0. Every routed stage now repairs antennas to 10% under each limit and reports its
+highest ratio (89.8% of the limit at routing, the ECO stage and stage late), and the SRAM tie cells
+are placed at their pins (doc/plan.rst, "SRAM constant pins" and "Antenna margin"). Open for 1.0.1:
+`signoff run --release` on this build has not been run.
 
-Not mended in the scripts: stage `late`'s routing step writes its DRC and antenna reports under the
-ECO stage's names (`eco_drc.rpt`, `eco_antenna.rpt`), so the ECO stage's copies are overwritten; the
-port-to-pin loop is written twice (flow/floorplan.tcl and flow/handoff_lef.tcl); scripts/pinout.py and
-scripts/check_em.py each open the database with a preamble of their own.
+| Release | Commit that builds it | Release run | Verdict | Strict antenna check |
+|---|---|---|---|---|
+| 1.0 | f75c5d7 (sign-off step at dc3d0ba) | release_2, repeated as release_3 at 2346353 | SIGNOFF PASS, 28 passed; `--release` 29 passed | 18 markers on four gates (release_3), fails |
+| 1.0.1 | eb7186e | release_101 | SIGNOFF PASS, 28 passed; `--release` not run | no marker |
+
+Each release is rebuilt with `git checkout <commit>` and `make signoff` with `build/` empty.
+
+Mended in commit eb7186e: stage `late`'s routing step writes `late_drc.rpt` and `late_antenna.rpt`
+under its own name; the port-to-pin loop is one procedure (`pin_ports_on_pads` in flow/common.tcl)
+for the floorplan and the LEF view; scripts/pinout.py and scripts/check_em.py open the database
+through scripts/design_db.py.
 
 The release builds ran the flow at 12 threads, which the Makefile now sets (`NUM_CORES`); CI's flow
 steps run at 6.
@@ -41,37 +47,37 @@ steps run at 6.
 | Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.4874 | release_2, bench run workload |
 | Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 5a5f323 |
 | Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 5a5f323 |
-| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 41,402 logic cells and 54,069 in all synthesized; 55,693 placed after the ECO stages | release_2 |
+| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 41,402 logic cells and 54,069 in all synthesized; 55,501 placed after the ECO stages | release_101 |
 | Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_2 |
-| Utilization | 53% at the floorplan | 53.09% at the floorplan, 59.07% after the ECO stages | floorplan report, release_2 |
-| Setup, every mode and corner, extracted, 5% OCV | met | +0.199 ns (functional mode, slow corner) | release_2 |
-| Hold, every mode and corner | met | +0.0006 ns (functional and shift modes, fast corner) | release_2 |
+| Utilization | 53% at the floorplan | 53.09% at the floorplan, 59.02% after the ECO stages | floorplan report, release_101 |
+| Setup, every mode and corner, extracted, 5% OCV | met | +0.161 ns (functional mode, slow corner) | release_101 |
+| Hold, every mode and corner | met | +0.013 ns (shift mode, fast corner) | release_101 |
 | Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_2 |
 | Port-register skew | 3% of the period | clk_adc 0.397 ns against 1.048 | release_2 |
 | Slew, capacitance and fanout | Liberty limits | none over | release_2 |
-| Insertion delay from each clock pad | at most 3.5 ns | 2.812 (clk_core), 2.626 (clk_adc), 1.093 ns (cfg_clk) | `make check-tree` in release_2 |
-| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.468 ns clk_core, 0.453 ns clk_adc, 0.013 ns cfg_clk | `make check-tree` in release_2 |
-| Hold buffers | under 10% of standard-cell area | 2.39% | `make check-tree` in release_2 |
+| Insertion delay from each clock pad | at most 3.5 ns | 2.790 (clk_core), 2.677 (clk_adc), 1.108 ns (cfg_clk) | `make check-tree` in release_101 |
+| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.476 ns clk_core, 0.435 ns clk_adc, 0.014 ns cfg_clk | `make check-tree` in release_101 |
+| Hold buffers | under 10% of standard-cell area | 2.24% | `make check-tree` in release_101 |
 | Static IR drop | 3% per rail, fed from the pads | VDD 1.18%, VSS 1.16% | release_2 |
-| DC electromigration | technology LEF limits | worst 93.4% (VSS TopVia1 at the west pad strap) | `make check-em` in release_2 |
+| DC electromigration | technology LEF limits | worst 93.3% (VSS TopVia1 at the west pad strap) | `make check-em` in release_101 |
 | Scan shift | every chain | chains of 4,229 and 4,230 cycles shift exactly | `make check-scan-shift` in release_2 |
 | Four-state reset | no control output unknown | none unknown | `make check-reset` in release_2 |
 | Antenna | no violation | none | release_2 |
-| Antenna, strict deck on the GDS, pad inputs included | no marker | 18 markers on 4 gates (a hold-cell input, an SRAM pin edge), open | release_3, `make check-antenna` |
+| Antenna, strict deck on the GDS, pad inputs included | no marker | none (release 1.0: 18 markers on 4 gates, release_3) | release_101, `make check-antenna` |
 | Routing | no short, signals on Metal1 to Metal5 | passes | release_2 |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_2 |
 | DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_2 |
 | LVS | match | matches | release_2 |
-| Power | no limit, reported | 91.15 mW (functional mode, typical corner, workload activity) | release_2 |
+| Power | no limit, reported | 91.04 mW (functional mode, typical corner, workload activity); 91.15 in release 1.0 | release_101 |
 
-The figures of release_2 come from the flow, testbench and layout of commit f75c5d7, built from a
-fresh clone; the sign-off step and the project's scripts ran in the same `make signoff` at commit
-dc3d0ba, which changed no stage input. Run release_3, from the same stage inputs at commit 2346353,
-gave the same figures; the power breakdown in doc/integration.rst and the stage figures in
-doc/plan.rst are quoted from it. The picture is the database of stage `late` of release_2
-(`make layout-picture`), and the board timing was generated from release_2 with `make board-timing`
-at commit 5a5f323. CI takes 10 to 30 minutes on these machines (559 s at commit f75c5d7 on the
-earlier one; 1,719 s at commit 2346353 on this one, beside the release_3 sign-off run).
+Rows naming release_101 come from the flow, testbench and layout of commit eb7186e, built from a
+fresh clone in one `make signoff`; rows naming release_2 come from commit f75c5d7 and were not
+re-read for release_101 except where the run record lists them as unchanged (runs/release_101.rst).
+doc/integration.rst and doc/plan.rst still quote release_3's power breakdown and stage figures. The
+picture is the database of stage `late` of release_2 (`make layout-picture`), not redrawn from
+release_101, and the board timing was generated from release_2 with `make board-timing` at commit
+5a5f323. CI takes 10 to 30 minutes on these machines (559 s at commit f75c5d7 on the earlier one;
+1,515 s at commit eb7186e on this one, beside the release_101 run).
 
 ## Use
 
@@ -81,12 +87,13 @@ project's sign-off. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, testbench, mutants and coverage, the model check, unit benches, the four-state reset simulation, the strict antenna check's two cases, the flow through placement with its checks, and the early sign-off run on the placed database |
+| `make ci` | the test command: sign-off of lock, design, testbench, mutants and coverage, the model check, unit benches, the four-state reset simulation, the strict antenna check's two cases, the antenna report reader's three cases, the flow through placement with its checks, and the early sign-off run on the placed database |
 | `make vectors` | regenerates the bench vectors in tests/cases from the model |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one flow stage each, each saving its database under build/flow; `make final` also streams the GDS with seal ring and fill |
 | `make check-tree` | insertion delay, skew and hold-buffer area of the clock tree |
 | `make check-em` | DC current density on the supply grid from the sign-off run's current files |
 | `make check-antenna` | the kit's antenna deck, made strict at run time, on the GDS that sign-off reads (nets into the pads included); `make check-antenna-fault` shows it failing on a bad net |
+| `make check-antenna-report` | reads a written `check_antennas -verbose` report as the routed stages do for their highest antenna ratio, and shows the reader failing on an unreadable and an empty one |
 | `make check-scan-shift` | shifts patterns through both scan chains of the final netlist |
 | `make check-reset` | the four-state reset simulation |
 | `make eco` | the ECO stage on the routed database, which `make final` includes |
@@ -94,7 +101,7 @@ project's sign-off. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make check-pinout`, `make pinout`, `make board-timing` | checks or regenerates the pad table and the board timing of doc/pinout.rst |
 | `make handoff` | writes the hand-off views under build/handoff and opens each once (`make check-handoff`) |
 | `make layout-picture` | draws doc/layout.png from the database of stage late, the last routed one |
-| `make signoff` | the whole chain to GDS, the full sign-off run (recorded in runs/signoff.csv), the scripts above and the hand-off views |
+| `make signoff` | the whole chain to GDS, the full sign-off run (recorded in runs/signoff.csv), the scripts above and the hand-off views; the strict antenna check runs beside the sign-off step and its log comes last |
 
 ## Layout of the repository
 
