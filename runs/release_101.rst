@@ -31,7 +31,7 @@ Time of each part
    * - final and GDS
      - 09:14 to 09:32
    * - sign-off step, then the project's scripts
-     - 09:32 to 10:37, scripts to about 10:45
+     - 09:32 to 10:37 (time of the report), the scripts after it, all ended by 10:58
    * - strict antenna check, beside them
      - 09:32 to 10:58
 
@@ -107,7 +107,8 @@ that moved against release 1.0 (release_2 and release_3):
 Unchanged: 54,069 synthesized cells (41,402 logic), placement 50,336 cells at 54.93%, IR drop
 1.18%, DRC 0, LVS match, router 0, mutants 90% and 95%, throughput 0.4874. Electromigration worst
 93.3% (VSS TopVia1). Scan shift exact through chains of 4,229 and 4,230 flops in both simulators;
-four-state reset with no control output unknown; pad table matches; hand-off 12 checks passed.
+four-state reset with no control output unknown; pad table matches; hand-off 12 checks passed. The
+layout picture (doc/layout.png) was drawn from this run's stage-late database.
 
 Not run
 -------
