@@ -192,15 +192,18 @@ distance is b = (t_b − E) mod 2048. NTSC bursts change phase by half a cycle f
 so b of one line is b of the line before plus 1,024, modulo 2,048.
 
 A head switch between the sync edge and the burst breaks that rule, because E is timed on the
-old time base and t_b on the new one. The channel keeps the burst distance of its last line,
-``burst_last`` (11 bits), and a flag ``burst_last_valid``. The reference is *split* if
-``burst_last_valid`` holds and \|wrap11(b − burst_last − 1024)\| > 384, a move of more than
-1.5 samples. Switches of 2 to 6 samples, in either direction, are caught at any place between
-the edge and the burst. After each measured reference, burst_last = b, and burst_last_valid = 1
-exactly when its burst was usable and it is not split. A predicted reference, a restart and a
-datapath reset clear ``burst_last_valid``, so only the reference of a line right after a
-measured one is tested. In the bench runs, with wow and flutter, b changes by at most
-0.63 sample from line to line, well inside the threshold.
+old time base and t_b on the new one. The channel keeps the burst distance of the last line whose
+burst was usable, ``burst_last`` (11 bits), a flag ``burst_last_valid``, and a bit ``burst_half``
+that is 1 when the next line lies an odd number of lines after that one. Only a reference whose own
+burst is usable is tested. It is *split* if ``burst_last_valid`` holds and
+\|wrap11(b − burst_last − 1024 × burst_half)\| > 384, a move of more than 1.5 samples. Switches of 2
+to 6 samples, in either direction, are caught at any place between the edge and the burst, after
+any number of lines without a usable burst or with a predicted reference. After each reference
+with a usable burst, burst_last = b, burst_half = 1, and burst_last_valid = 1 exactly when the
+reference is not split. Every other reference, measured without a usable burst or predicted,
+inverts ``burst_half`` and leaves ``burst_last`` and ``burst_last_valid`` alone. A restart and a
+datapath reset clear ``burst_last_valid``. In the bench runs, with wow and flutter, b lies at most
+0.61 sample from the value that the test expects.
 
 Only the burst time modulo 1,024 units (4 samples) refines the edge: d = b mod 1024. The channel
 keeps an average ``sch`` of d in 1/16 unit (14 bits, modulo 16,384) and a flag ``sch_valid``:

@@ -262,21 +262,44 @@ def build_relock():
 
 # Head switches of the switch_burst run as (source line, samples after the 50% point of its sync
 # edge, jump in samples)
-# The first four lie between the sync edge and the burst. The last two jump forward over the edge.
+# The first four lie between the sync edge and the burst. The next two jump forward over the edge.
+# The last four lie between the edge and the burst of a line whose line before has a dropout.
 SWITCH_BURST_SWITCHES = ((4, 140.0, 4.0), (9, 8.0, -3.0), (14, 72.0, -6.0), (19, 136.0, -4.0), (24, -1.0, 4.0),
-                         (29, 1.0, 5.0))
+                         (29, 1.0, 5.0), (46, 140.0, -5.0), (51, 4.0, 3.0), (56, 96.0, 6.0), (61, 30.0, -6.0))
+SWITCH_DROPOUT_FIRST = 6
+
+# Dropout spans on the line before each of the last switches, in turn, as (first sample after the
+# sync edge, length)
+# Span A covers the burst window and span B the sync edge, so the switch line has no burst distance
+# from the line before to compare with.
+SWITCH_DROPOUT_SPANS = (("A", 140, 100), ("B", -20, 60))
 
 
 def build_switch_burst():
-    # After the switches, four lines without sync make the channel restart, and a fifth one, right
-    # after the first edge found, restarts it again from SECOND, so that the next edge has the same
-    # burst phase as that lone edge
-    run = Run("switch_burst", 42.0, 12)
-    run.channels[0] = StaircaseVideo(head_switches=SWITCH_BURST_SWITCHES, noise=0.3, seed=1200, start=1000.0,
-                                     first_line=40, blank_lines=(33, 34, 35, 36, 38))
-    run.make_idle(1, 2, 3, level=run.channels[0].blank)
+    # After the first six switches, four lines without sync make the channel restart, and a fifth
+    # one, right after the first edge found, restarts it again from SECOND, so that the next edge has
+    # the same burst phase as that lone edge
+    run = Run("switch_burst", 66.0, 12)
+    video = StaircaseVideo(head_switches=SWITCH_BURST_SWITCHES, noise=0.3, seed=1200, start=1000.0,
+                           first_line=40, blank_lines=(33, 34, 35, 36, 38))
+    run.channels[0] = video
+    run.make_idle(1, 2, 3, level=video.blank)
     run.registers = [(0x0003, 512)]
     run.flags = FLAG_LONE
+
+    # Flag the line before each of the last switches
+    # With no wow or flutter the 50% point of source line k's edge falls on ADC sample
+    # k * LINE - start, less the jumps placed before it.
+    for number, (line, position, jump) in enumerate(SWITCH_BURST_SWITCHES[SWITCH_DROPOUT_FIRST:]):
+        before = line - 1
+        shift = sum(other[2] for other in SWITCH_BURST_SWITCHES if other[0] < before)
+        edge = int(before * LINE - video.start - shift)
+        check(edge == run.edge_cycle(0, before), f"switch_burst: source line {before} edge is not at {edge}")
+        span, offset, length = SWITCH_DROPOUT_SPANS[number % 2]
+        run.dropouts[0].append((edge + offset, length))
+        print(f"switch_burst: jump {jump:+.0f} at {position:+.0f} in source line {line}, span {span} in "
+              f"source line {before} at samples {edge + offset} to {edge + offset + length - 1} "
+              f"(edge at {edge})")
     return run
 
 

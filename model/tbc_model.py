@@ -162,6 +162,7 @@ class Measurement:
         self.sch_valid = False
         self.burst_last = 0
         self.burst_last_valid = False
+        self.burst_half = 0
         self.state = SEARCH
         self.predicted_count = 0
         self.expected = 0
@@ -207,10 +208,11 @@ class Measurement:
             distance = (burst_time - edge) % 2048
             offset = distance % 1024
 
-            # A burst that moved against the edge since the line before marks a head switch after the edge
+            # A burst that moved against the edge since the last usable one marks a head switch after the edge
             split = (self.burst_last_valid
-                     and abs(wrap(distance - self.burst_last - 1024, 11)) > SPLIT_LIMIT)
+                     and abs(wrap(distance - self.burst_last - 1024 * self.burst_half, 11)) > SPLIT_LIMIT)
             self.burst_last = distance
+            self.burst_half = 1
             self.burst_last_valid = not split
             if split:
                 error = 0
@@ -225,7 +227,7 @@ class Measurement:
             unwrapped = candidate.edge_unwrapped + (error >> 4)
             addr = (candidate.addr + wrap((time >> 8) - (edge >> 8), 16)) % STORE
         else:
-            self.burst_last_valid = False
+            self.burst_half ^= 1
 
         self.finished = (time, addr, unwrapped, edge, phase, error, split)
 
@@ -255,10 +257,10 @@ class Measurement:
             self.restart(i, events)
             return
         self.predicted_count += 1
-        self.burst_last_valid = False
         if self.predicted_count == 4:
             self.restart(i, events)
             return
+        self.burst_half ^= 1
         previous = self.previous
         addr = (previous.addr + wrap((self.expected >> 8) - (previous.time >> 8), 16)) % STORE
         reference = Reference(self.expected, addr, True, self.expected_unwrapped, i)

@@ -88,6 +88,7 @@ module tbc_measure (
   reg [3:0] sch_valid;
   wire [3:0][10:0] burst_last;
   reg [3:0] burst_last_valid;
+  reg [3:0] burst_half;
   reg [3:0] job_pending;
 
   genvar lane;
@@ -560,6 +561,7 @@ module tbc_measure (
     .sch_valid(sch_valid[job_channel]),
     .burst_last(burst_last[job_channel]),
     .burst_last_valid(burst_last_valid[job_channel]),
+    .burst_half(burst_half[job_channel]),
     .searching(lock_state[job_channel] == SEARCH),
     .last_time(last_time[job_channel]),
     .accept(job_issue),
@@ -580,6 +582,7 @@ module tbc_measure (
       miss_count <= '0;
       sch_valid <= 4'd0;
       burst_last_valid <= 4'd0;
+      burst_half <= 4'd0;
       job_pending <= 4'd0;
     end else begin
       if (p2_level)
@@ -588,17 +591,21 @@ module tbc_measure (
         lock_state[p6_channel] <= SEARCH;
         burst_last_valid[p6_channel] <= 1'b0;
       end
+
+      // Count the lines since the last usable burst, whose alternation the split test expects
       if (p6_predict) begin
         miss_count[p6_channel] <= miss_count[p6_channel] + 2'd1;
-        burst_last_valid[p6_channel] <= 1'b0;
+        burst_half[p6_channel] <= !burst_half[p6_channel];
       end
       if (job_issue) begin
         job_pending[job_channel] <= 1'b0;
         lock_state[job_channel] <= lock_state[job_channel] == SEARCH ? SECOND : LOCKED;
         miss_count[job_channel] <= 2'd0;
-        burst_last_valid[job_channel] <= job_usable && !job_split;
-        if (job_usable)
+        burst_half[job_channel] <= job_usable || !burst_half[job_channel];
+        if (job_usable) begin
           sch_valid[job_channel] <= 1'b1;
+          burst_last_valid[job_channel] <= !job_split;
+        end
       end
     end
   end
@@ -634,9 +641,10 @@ module tbc_measure (
           track_expected <= job_next;
           track_last_time <= job_time;
           track_last_addr <= job_addr;
-          track_burst <= job_burst;
-          if (job_usable)
+          if (job_usable) begin
             track_sch <= job_sch;
+            track_burst <= job_burst;
+          end
         end else begin
           track_expected <= p6_next;
           track_last_time <= p6_expected;

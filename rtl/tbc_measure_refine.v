@@ -15,6 +15,7 @@ module tbc_measure_refine (
   input sch_valid,
   input [10:0] burst_last,
   input burst_last_valid,
+  input burst_half,
   input searching,
   input [23:0] last_time,
   input accept,
@@ -92,8 +93,8 @@ module tbc_measure_refine (
   // Keep only e >>> 4 of the phase error
   wire [13:0] difference = {burst_distance[9:0], 4'd0} - sch;
 
-  // Compare the burst distance with the last line's, less the half cycle of the alternation
-  wire [10:0] alternation = burst_distance - burst_last - 11'd1024;
+  // Compare the burst distance with the last usable one, less the alternation over the lines since
+  wire [10:0] alternation = burst_distance - burst_last - {burst_half, 10'd0};
   wire        moved = alternation[10] ? alternation < 11'd1664 : alternation > 11'd384;
   wire        split_found = usable && burst_last_valid && moved;
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Resampler unit testbenches
+# Unit testbenches
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(mktemp -d)
@@ -48,6 +48,15 @@ if SCENARIOS=alone sh "$root/tests/unit/resampler/run.sh" 6 8 10; then
   echo "== line timing: PASS"
 else
   echo "== line timing: FAIL"
+  status=1
+fi
+
+# Compare the measurement unit with its reference, head switches included
+echo "== measurement: running"
+if python3 "$root/tests/unit/measure/check_measure.py" --build "$work/measure"; then
+  echo "== measurement: PASS"
+else
+  echo "== measurement: FAIL"
   status=1
 fi
 

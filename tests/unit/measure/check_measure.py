@@ -37,6 +37,7 @@ class Channel:
         self.sch_valid = False
         self.burst_last = 0
         self.burst_last_valid = False
+        self.burst_half = 0
 
 
 def burst_offset(burst_i, burst_q, fraction):
@@ -61,8 +62,9 @@ def finish(ch, burst_min, out):
     if usable:
         distance = burst_offset(ch.burst_i, ch.burst_q, ch.edge_time & 255)
         offset = distance % 1024
-        split = ch.burst_last_valid and abs(wrap(distance - ch.burst_last - 1024, 11)) > 384
+        split = ch.burst_last_valid and abs(wrap(distance - ch.burst_last - 1024 * ch.burst_half, 11)) > 384
         ch.burst_last = distance
+        ch.burst_half = 1
         ch.burst_last_valid = not split
         if split:
             pass
@@ -73,7 +75,7 @@ def finish(ch, burst_min, out):
             error = wrap(16 * offset - ch.sch, 14)
             ch.sch = (ch.sch + (error >> 4)) % 16384
     else:
-        ch.burst_last_valid = False
+        ch.burst_half ^= 1
     time = (ch.edge_time + (error >> 4)) % (1 << 24)
     addr = (ch.edge_addr + wrap((time >> 8) - (ch.edge_time >> 8), 16)) % 3072
     out.append(("ref", time, addr, 0, int(split)))
@@ -135,12 +137,13 @@ def measure(ch, x, dropout, index, addr, window, burst_min, out):
 
     passed = wrap(256 * index - ch.expected, 24) > 256 * window
     if not ch.busy and ch.state != "SEARCH" and passed:
-        ch.burst_last_valid = False
         if ch.state == "SECOND" or ch.misses == 3:
             ch.state = "SEARCH"
+            ch.burst_last_valid = False
             out.append(("restart",))
         else:
             ch.misses += 1
+            ch.burst_half ^= 1
             addr = (ch.prev_addr + wrap((ch.expected >> 8) - (ch.prev_time >> 8), 16)) % 3072
             out.append(("ref", ch.expected, addr, 1, 0))
             following = (2 * ch.expected - ch.prev_time) % (1 << 24)
@@ -156,9 +159,9 @@ def waveform(channel, lines, rng):
     """Sampled sync and burst of one channel, with its own scenario."""
     scenario = [
         dict(start=200.3, period=1820.0, jitter=0.0, missing=set(), half=set(),
-             dropouts={5: (600, 40), 9: (180, 10)}, switch=(20, 3.0)),
+             dropouts={5: (600, 40), 9: (180, 10)}, switches={20: 3.0}),
         dict(start=201.8, period=1820.37, jitter=2.5, missing=set(), half=set(),
-             dropouts={7: (-5, 15), 12: (25, 5)}),
+             dropouts={7: (-5, 15), 12: (25, 5), 24: (170, 20), 32: (-5, 15)}, switches={25: -4.0, 33: 5.0}),
         dict(start=203.55, period=1819.71, jitter=1.0, missing={10, 11, 12, 13, 14, 15, 17},
              half=set(), dropouts={}),
         dict(start=-709.7, period=1820.0, jitter=1.5, missing={0}, half={0, 1, 2, 3, 4, 5, 6, 25, 26, 27},
@@ -167,9 +170,10 @@ def waveform(channel, lines, rng):
     edges = [scenario["start"] + n * scenario["period"] + scenario["jitter"] * math.sin(n / 3.7)
              for n in range(lines + 1)]
 
-    # Jump the time base between one line's sync edge and its burst
-    switch_line, jump = scenario.get("switch", (lines + 1, 0.0))
-    edges = [edge + jump if n > switch_line else edge for n, edge in enumerate(edges)]
+    # Jump the time base between a line's sync edge and its burst
+    # Channel 1 jumps on lines after a dropout over the burst and after a predicted reference.
+    switches = scenario.get("switches", {})
+    edges = [edge + sum(jump for line, jump in switches.items() if n > line) for n, edge in enumerate(edges)]
     samples = []
     line = 0
     for k in range(lines * LINE):
@@ -178,7 +182,7 @@ def waveform(channel, lines, rng):
         u = k - edges[line]
         value = 300 + 250 * (1 + math.sin(k / 37.0)) if 235 <= u < LINE - 20 else BLANK
         if 148 <= u < 232:
-            burst = edges[line] + 156.3 + 4 * (line % 2) + 0.05 * line + (jump if line == switch_line else 0.0)
+            burst = edges[line] + 156.3 + 4 * (line % 2) + 0.05 * line + switches.get(line, 0.0)
             value += 40 * math.cos(2 * math.pi * (k - burst) / 8)
         pulses = [] if line in scenario["missing"] else [(edges[line], 134.6)]
         if line in scenario["half"]:
