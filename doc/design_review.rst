@@ -6,7 +6,8 @@ budgets, or by reading a routed chip and its sign-off run, with its fix and the 
 must show the fix holds. Rows R1 to R12 come from the first review of the architecture, rows S1 to
 S6 from a second reading of the plan and the requirements, rows C1 to C10 from a reading of the
 first routed chip and its sign-off run, rows C11 to C14 from the closure rebuild and the
-release runs, and rows F1 to F3 from simulation of release 1.0.1's RTL against the requirements. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
+release runs, rows F1 to F3 from simulation of release 1.0.1's RTL against the requirements, and row F4 from
+the same simulation of the RTL with those repairs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
 test or run that covers it; the complete sign-off of the release build, run release_2 (runs,
 "Second release run"), ends SIGNOFF PASS with every project script passing, and its figures are
 quoted where a row measures something. A row whose test has not run yet says so in the last
@@ -341,3 +342,15 @@ column.
      - Unit bench of the resampler, scenario ``alone``, in CI at 6, 8 and 10 taps: 912 to 913
        cycles and no idle slot between sample words after the repair, 934 to 1,070 with idle
        slots before it at 8 and 10.
+   * - F4
+     - A head switch between a sync edge and its burst on a line whose line before had a dropout
+       over its burst or its sync edge: the split test read only the line right before, so the
+       switch was not tested and the line that starts there was about 180 degrees off.
+     - serious
+     - The split test compares the burst distance with the last usable burst, with the
+       alternation counted over the lines since (plan, "Burst refinement").
+     - Bench run ``switch_burst``, extended with four such switches, two after a dropout over
+       the burst and two after one over the sync edge: every judged line within 2.0 degrees
+       and 0.03 sample in the model's check. It fails on the RTL with F1 to F3 alone and passes
+       on the repaired RTL. The measurement unit check has two such switches and fails on the
+       same earlier RTL.

@@ -606,9 +606,9 @@ and tracking registers now have a clock gate (``tbc_clock_gate``, with ``scan_en
 enable) that is enabled exactly when the frozen RTL loaded them, so every register takes the same
 values. The outline, the pins, the SRAMs, the clocks and the modes do not change.
 
-Release 1.1 also opens the freeze for three failing tests (design review, rows F1 to F3). A head
-switch between a sync edge and its burst is now found from the burst and handled as a split
-reference ("Burst refinement", "Profile"). A waiting line's lag is taken on the 16-bit sample
+Release 1.1 also opens the freeze for four failing tests (design review, rows F1 to F4). A head
+switch between a sync edge and its burst is now found from the burst, against the last usable
+burst, and handled as a split reference ("Burst refinement", "Profile"). A waiting line's lag is taken on the 16-bit sample
 index ("Line start and stepping"). The resampler window holds the words that the taps can reach
 plus two, 4 words at six taps and 5 at eight and ten. Each change came with a test that failed on
 the frozen RTL. The outline, the pins, the SRAMs, the clocks and the modes stay as frozen, and the
