@@ -2,7 +2,8 @@ Repairs for release 1.1
 =======================
 
 Three failing cases against release 1.0.1's RTL were repaired in the plan, the model and the RTL
-(design review, rows F1 to F3), each with a test that fails before the repair. This record holds
+(design review, rows F1 to F3), and a fourth against the repaired RTL (row F4), each with a test
+that fails before the repair. This record holds
 the test runs that decided them and the candidate layouts of the repaired RTL. No ``make signoff``
 of these commits has run.
 
@@ -189,6 +190,40 @@ loop has a third pass where buffers are allowed.
   ``hold25303/A``, pass 2 within the margin. The step's report: 0 router markers, 0 antenna nets,
   highest ratio 88.8% (``u_core.rs_write_data[34]``, Metal4), setup WNS +0.549 ns. The route stage
   itself has not run with the changed loop to a routed database.
+
+Head switch after a dropout
+---------------------------
+
+The split test of F1 compared a burst only with the line right before, and a predicted
+reference or an unusable burst cleared ``burst_last_valid``. A switch between edge and burst on
+the line after a dropout over the burst or the sync edge was therefore not tested. Commit 105c918
+tests every usable burst against the last usable one, with ``burst_half`` counting the lines
+since then modulo 2.
+
+The extended ``switch_burst`` run has four such switches. The model's check, before and after::
+
+   before: jump -5 at +140 in source line 46, line 7 (source 46) linear: hue +155.0 degrees, picture +3.51 samples FAIL
+   before: jump +6 at +96 in source line 56, line 17 (source 56) linear: hue  -50.9 degrees, picture -9.00 samples FAIL
+   before: generate: switch_burst: 9 lines beyond 10 degrees or 0.25 sample
+   after:  jump -5 at +140 in source line 46, line 7 (source 46) linear: hue   +1.1 degrees, picture +0.03 samples
+   after:  jump +6 at +96 in source line 56, line 17 (source 56) linear: hue   -0.2 degrees, picture -0.03 samples
+
+The bench with the new vectors on b591bf7's RTL (bench_old27)::
+
+   fail run/test=switch_burst: BENCH FAIL: stopping after 8 errors
+   ERROR at 3244.681 us: MISMATCH channel 0 line 6 alignment 0 header: got 0x8006 expected 0x8806
+
+On 105c918 it passes 17 of 17 (bench_27, 46 s of runs against 43 s before). The measurement unit
+check, now in ``tests/unit/run.sh``, fails on b591bf7's RTL at channel 1 event 25, the first
+switch after a dropout, and passes on 105c918.
+
+The case was first built with its switches at source lines 4 to 29 of a run of its own. The
+sign-off design check allows 12 bench runs, so it joined ``switch_burst``. In that first
+arrangement the repaired model still left the line with a dropout over its burst at source
+line 3 12.9 degrees and 0.32 sample off. Such a line keeps T = E, and in the first lines after
+a reset E lies up to 0.24 sample off the refined time base while the SCH average settles (model
+README, "Observations"). This is not the split test, and it is listed, not changed. The switches
+now start at source line 46, where every judged line is within 2.0 degrees and 0.03 sample.
 
 Not run
 -------

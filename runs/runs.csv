@@ -53,3 +53,5 @@ ant_direct,3b79575,scratch script on cand4's stage-late database: the buffer ste
 cand5,438b601,make late in a clone holding cand4's build (8 threads): tree stage and route,-0.566 (global route),,-0.022 slow (tree stage),0,,,"tree stage setup -0.137 ns before routing (cand4 -0.213); the route stage's antenna loop stopped in the buffer step with EST-0104 (inconsistent parasitics state) after two diode passes (729.5% to 145.6%, core_adc_dropout[3] at hold24326/A); ended, no routed database; the route stage uses diodes alone from the next commit; see runs/release_11_repairs.rst"
 ant_loop2,1131ee7,stage late's routing step on cand4's stage-late database (6 threads),+0.549,0,,,0,,"full repair loop: pass 0 145.6% and diodes, pass 1 145.6% and sg13g2_buf_4 in front of hold25303/A, pass 2 within the margin; 0 antenna nets, highest ratio 88.8% (u_core.rs_write_data[34], Metal4); see runs/release_11_repairs.rst"
 ci_final,1131ee7,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed"
+bench_old27,b591bf7 RTL with 105c918 vectors,signoff --only bench,,,,,,,"FAIL as expected on switch_burst: the switches after a dropout over the burst or the sync edge; see runs/release_11_repairs.rst"
+bench_27,105c918 working tree,make bench (lock design bench),,,,,,,"PASS 17 of 17, runs 46 s; see runs/release_11_repairs.rst"
