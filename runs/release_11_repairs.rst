@@ -92,6 +92,10 @@ Each candidate is ``make final`` in a fresh clone, with flow figures only.
      - a1c59e8
      - 51,175 cells, 55.86%; clk_core +0.21 ns
      - 0 markers, setup +0.546 ns; 3 nets over their antenna limit, 1 after stage late
+   * - cand6
+     - b591bf7 (RTL of a1c59e8)
+     - as cand4
+     - 0 markers, setup +0.363 ns, antenna 89.6% of its limit; ``make check-tree`` passes
 
 cand2's worst path ran from the profile engine's channel select through T(n+1) − L, the address
 move and its reduction modulo 3,072 into the divider's remainder::
@@ -225,9 +229,55 @@ a reset E lies up to 0.24 sample off the refined time base while the SCH average
 README, "Observations"). This is not the split test, and it is listed, not changed. The switches
 now start at source line 46, where every judged line is within 2.0 degrees and 0.03 sample.
 
+Full flow with the tree and antenna changes
+-------------------------------------------
+
+cand6 is ``make late`` at 8 threads in a clone of b591bf7 (17:59 to 19:30). Its RTL is cand4's,
+and its synthesis, floorplan and global placement came out as cand4's, so it shows the tree
+balancing of c641aa7 and the antenna repair of 3b79575 and 472ed22 on a whole run. The tree stage
+balanced clk_core from 1.909 to 3.750 ns in round 1 to 1.751 to 2.817 ns in round 6. The route
+stage's two diode passes left one net at 125.2%. The ECO stage's routing step went from 411.3% to
+102.9% with diodes and put ``sg13g2_buf_4`` in front of ``fanout21242/A``, and stage late kept
+0 antenna nets::
+
+   antenna ratio max      89.6% of limit (u_core.u_replace_store_0.memory_data\[24\], hold23234/A, Metal2, Cumulative area)
+   setup        WNS    0.363 ns  TNS      0.000 ns
+
+``make check-tree`` on its stage-late database with the flow's parasitics::
+
+   PASS  skew clk_core: 8635 sinks, skew 0.475 ns (1.988 to 2.463), limit 0.6 ns
+   PASS  skew clk_adc: 237 sinks, skew 0.470 ns (1.933 to 2.404), limit 0.6 ns
+   PASS  skew cfg_clk: 70 sinks, skew 0.010 ns (1.070 to 1.080), limit 0.6 ns
+   PASS  hold area: 1701 hold cells, 27776.6 of 1052228.6 um2 of standard cells (2.64 %), limit 10 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cand4
+     - cand6
+   * - clk_core skew
+     - 1.719 ns
+     - 0.475 ns
+   * - clk_core insertion, latest
+     - 2.936 ns
+     - 2.463 ns
+   * - hold cells
+     - 2,692 (4.11%)
+     - 1,701 (2.64%)
+   * - highest antenna ratio after stage late
+     - 145.6%
+     - 89.6%
+   * - setup WNS after stage late
+     - +0.549 ns
+     - +0.363 ns
+
+cand6 ran no ``make final``, no sign-off run and no other project script. Its RTL lacks the
+mend of row F4, so it is not a release candidate. The release ``make signoff`` of commit 105c918
+started at 18:49 in a fresh clone (release_11), before cand6 ended.
+
 Not run
 -------
 
 No sign-off run has run on the candidates, and of the project's scripts only ``make check-tree``
-and the power estimate on cand4. No routed run has used the changed tree balancing or antenna
-repair. The release ``make signoff`` waits for a candidate that passes ``make check-tree``.
+(cand4 and cand6) and the power estimate (cand4).

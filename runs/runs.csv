@@ -55,3 +55,5 @@ ant_loop2,1131ee7,stage late's routing step on cand4's stage-late database (6 th
 ci_final,1131ee7,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed"
 bench_old27,b591bf7 RTL with 105c918 vectors,signoff --only bench,,,,,,,"FAIL as expected on switch_burst: the switches after a dropout over the burst or the sync edge; see runs/release_11_repairs.rst"
 bench_27,105c918 working tree,make bench (lock design bench),,,,,,,"PASS 17 of 17, runs 46 s; see runs/release_11_repairs.rst"
+cand6,b591bf7,make late in a fresh clone (8 threads): whole flow to stage late,+0.363,0.000,,,0,,"make check-tree passes: clk_core skew 0.475 ns (1.988 to 2.463), clk_adc 0.470, cfg_clk 0.010, hold cells 2.64%; antenna 0 nets, highest 89.6% of its limit; RTL of a1c59e8; see runs/release_11_repairs.rst"
+ci_27,0a5b857,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed; bench 17 of 17, mutants 27 of 30 and 19 of 20 (survivors 22, 28, 29 and control 99, as before), coverage 3 of 3, measurement unit check in unit-fast"

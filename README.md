@@ -31,37 +31,40 @@ are placed at their pins (doc/plan.rst, "SRAM constant pins" and "Antenna margin
 "RTL freeze"). The first is for power: clock gates on the 32 output FIFO entries and on the
 measurement unit's per-line registers, and trees of `sg13g2_buf_4` leaves and `sg13g2_buf_8`
 repeaters (commits 6568e6e and f1e0613, runs/power_measure.rst and runs/power_attempts.rst). The
-second repairs three failing cases (doc/design_review.rst, rows F1 to F3): a head switch between a
-sync edge and its burst no longer turns the next line's hue, a waiting line that the writer has
-lapped is dropped, and the resampler window keeps two words beyond its taps at every tap count.
-Each repair came with a test that fails on release 1.0.1's RTL: bench run `switch_burst`, the
-extended bench run `relock`, and the unit bench's line-timing scenario at 6, 8 and 10 taps, which
-CI now runs. On commit a1c59e8 the bench passes 17 of 17 (throughput 0.48739), mutants 27 of 30
-and 19 of 20 are caught with the same survivors as before, and the unit benches, the measurement
-unit check and the model check pass (runs/release_11_repairs.rst).
+second repairs four failing cases (doc/design_review.rst, rows F1 to F4): a head switch between a
+sync edge and its burst no longer turns the hue of the line that starts there, also after a line
+with a dropout over its burst or its sync edge, a waiting line that the writer has lapped is
+dropped, and the resampler window keeps two words beyond its taps at every tap count. Each repair
+came with a test that fails on the RTL before it: bench run `switch_burst` (extended for F4 at
+commit 105c918), the extended bench run `relock`, the unit bench's line-timing scenario at 6, 8
+and 10 taps, and the measurement unit check, all but the bench runs in CI's unit step. On commit
+105c918 the bench passes 17 of 17 (throughput 0.48739, run bench_27), and at commit 0a5b857 CI
+passes with mutants 27 of 30 and 19 of 20 caught, the same survivors as before, and the unit
+benches, the measurement unit check and the model check passing (run ci_27,
+runs/release_11_repairs.rst).
 
-No `make signoff` of the 1.1 RTL has run, so release 1.0.1 stays the signed-off design. The
-candidate builds are flow runs only (runs/release_11_repairs.rst). cand3 (commit ce720d0, without
-the window repair) routes with no marker, setup +0.267 ns and the highest antenna ratio at 88.1% of
-its limit. cand4 (commit a1c59e8, the whole 1.1 RTL) reaches the GDS with setup +0.549 ns and a
-power estimate of 66.08 mW against the 1.1 target of 70.0 mW, but is not releasable: its clk_core
-tree balances no better than 1.719 ns of skew against 0.6, and one net
-(`core_adc_dropout[3]`) stays at 145.6% of its antenna limit through every repair pass; both stand
-in `signoff/pending`. The flow now mends both on trial runs, not yet on a routed candidate
-(runs/release_11_repairs.rst, "Tree balancing after cand4" and "Antenna repair after cand4"): the
-tree stage re-walks each branch's chain of balance cells, whose stale far end had left ten branches
-early, and raises late gated branches onto copies of full tree buffers (commit c641aa7; on cand4's
-placement the tree stage's output spans 2.313 to 2.779 ns on placement estimates, run
-cts_sibling2); and a gate pin that a diode pass leaves unchanged gets `sg13g2_buf_4` in front
-(commit 3b79575; on cand4's stage-late database that net falls under the margin, runs ant_direct
-and ant_loop2, the latter the whole loop of stage `late`'s routing step at 88.8%),
-in the ECO stage's and stage `late`'s routing steps only (commit 472ed22): candidate cand5 stopped
-in that step at the route stage (EST-0104), with no routed database.
-Open for 1.1, in this order: a routed candidate that passes `make check-tree` and the antenna
-margin, then the release `make signoff` from a fresh clone and `signoff run --release` on the same
-build, the targets and releases tables from that run, and the integration notes' power breakdown.
+No `make signoff` of the 1.1 RTL has finished, so release 1.0.1 stays the signed-off design. The
+release run of commit 105c918 (release_11, `make signoff` in a fresh clone with `build/` empty, 12
+threads) started at 18:49 and has not ended. The candidate builds are flow runs only
+(runs/release_11_repairs.rst). cand4 (commit a1c59e8) reached the GDS with setup +0.549 ns and a
+power estimate of 66.08 mW against the 1.1 target of 70.0 mW, but its clk_core tree balanced no
+better than 1.719 ns of skew against 0.6, and one net stayed at 145.6% of its antenna limit; both
+stand in `signoff/pending`. The tree stage now re-walks each branch's chain of balance cells and
+raises late gated branches onto copies of full tree buffers (commit c641aa7), and the ECO stage's
+and stage `late`'s routing steps put `sg13g2_buf_4` in front of a gate pin that a diode pass leaves
+unchanged (commits 3b79575 and 472ed22). cand6 (commit b591bf7, cand4's RTL, `make late` in a
+fresh clone) shows both on a whole run: `make check-tree` passes with clk_core skew 0.475 ns and
+insertion at most 2.463 ns, and stage `late` leaves 0 antenna nets with the highest at 89.6% of its
+limit and setup +0.363 ns (runs/release_11_repairs.rst, "Full flow with the tree and antenna
+changes"). cand6 lacks the F4 mend and ran no sign-off, so the pending rows stay until the release
+run measures them.
+Open for 1.1, in this order: the end of release_11, `signoff run --release` on the same build, the
+targets and releases tables from that run, and the integration notes' power breakdown.
 `scan_out[1]`, which follows a busy flop in the functional mode (1.6 mW), and the gated branches
-rooted in `sg13g2_buf_16` (4.5 mW) are listed and not changed.
+rooted in `sg13g2_buf_16` (4.5 mW) are listed and not changed, and so is a line whose burst lies
+under a dropout in the first lines after a datapath reset: it keeps T = E, up to 0.24 sample off
+the refined time base while the SCH average settles (12.9 degrees in a first arrangement of the F4
+case, runs/release_11_repairs.rst).
 
 | Release | Commit that builds it | Release run | Verdict | Strict antenna check |
 |---|---|---|---|---|
