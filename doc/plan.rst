@@ -652,7 +652,8 @@ The trees are therefore built of ``sg13g2_buf_4`` at the leaves (8 flops, about 
 ``sg13g2_buf_2`` put clk_core's insertion over the 3.5 ns limit, a ``buf_4`` trunk reached
 3.45 ns, and repeaters 300 um apart left a spread of 0.76 ns that the balancing could not close
 (runs, "Power attempts"). The balancing removes the delay cells that a later round leaves driving
-nothing.
+nothing. In release 1.1 the clock network takes 15.78 mW of the chip's 66.89 mW (run
+release_11).
 
 Implementation as built
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -702,16 +703,15 @@ inputs changes.
   squares outside the placed cells by a denser pattern, and replaces its Metal2 to Metal5 squares
   outside the SRAMs and pads by shapes fitted between the routed wires.
 
-On the release build of release 1.0.1 (run release_101; runs, "Release 1.0.1 run") placement held
-50,336 cells at 54.93%, as in release 1.0, and the clock trees, repair, the ECO stages and the
-antenna diodes brought the chip to 55,501 cells and 1,058,918 um² of standard cells, 59.02% of the
-core with the SRAMs. Its 1,453 hold cells take 2.24% of the standard-cell area. On the routed
-parasitics at the slow corner the trees reach their sinks 2.314 to 2.790 ns (clk_core), 2.242 to
-2.677 ns (clk_adc) and 1.094 to 1.108 ns (cfg_clk) after the pads. The tree stage split the
-cfg_clk root buffer's 16 loads into 2 groups of 8. The ECO stage raised five SRAM clock pins by one
-buffer each and four ADC capture registers by four cells each, and delayed 49 endpoints for hold in
-the functional mode and 5 in the shift mode; stage ``late`` delayed 4 more in the functional mode
-and found none in the shift mode.
+On the release build of release 1.1 (run release_11; runs, "Release 1.1 run") placement held
+51,236 cells at 55.85%, and the clock trees, repair, the ECO stages and the antenna diodes brought
+the chip to 55,948 cells and 1,048,041 um² of standard cells, 58.73% of the core with the SRAMs.
+Its 1,365 hold cells take 2.13% of the standard-cell area. On the routed parasitics at the slow
+corner the trees reach their sinks 1.971 to 2.414 ns (clk_core), 1.841 to 2.320 ns (clk_adc) and
+1.049 to 1.062 ns (cfg_clk) after the pads. The tree stage split the cfg_clk root buffer's 16
+loads, and those of the four dropout hold clocks, into 2 groups of 8. The ECO stage delayed 49
+endpoints for hold in the functional mode and 8 in the shift mode, and stage ``late`` delayed 2
+more in each.
 
 SRAM constant pins
 ~~~~~~~~~~~~~~~~~~

@@ -274,10 +274,11 @@ stage's two diode passes left one net at 125.2%. The ECO stage's routing step we
 
 cand6 ran no ``make final``, no sign-off run and no other project script. Its RTL lacks the
 mend of row F4, so it is not a release candidate. The release ``make signoff`` of commit 105c918
-started at 18:49 in a fresh clone (release_11), before cand6 ended.
+started at 18:49 in a fresh clone (release_11), before cand6 ended, and passed.
 
 Not run
 -------
 
 No sign-off run has run on the candidates, and of the project's scripts only ``make check-tree``
-(cand4 and cand6) and the power estimate (cand4).
+(cand4 and cand6) and the power estimate (cand4). The release run of commit 105c918, with every check and script, is
+recorded in "Release 1.1 run".

@@ -57,3 +57,5 @@ bench_old27,b591bf7 RTL with 105c918 vectors,signoff --only bench,,,,,,,"FAIL as
 bench_27,105c918 working tree,make bench (lock design bench),,,,,,,"PASS 17 of 17, runs 46 s; see runs/release_11_repairs.rst"
 cand6,b591bf7,make late in a fresh clone (8 threads): whole flow to stage late,+0.363,0.000,,,0,,"make check-tree passes: clk_core skew 0.475 ns (1.988 to 2.463), clk_adc 0.470, cfg_clk 0.010, hold cells 2.64%; antenna 0 nets, highest 89.6% of its limit; RTL of a1c59e8; see runs/release_11_repairs.rst"
 ci_27,0a5b857,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed; bench 17 of 17, mutants 27 of 30 and 19 of 20 (survivors 22, 28, 29 and control 99, as before), coverage 3 of 3, measurement unit check in unit-fast"
+release_11,105c918,make signoff from a fresh clone with build/ empty (NUM_CORES=12; sign-off -j 6; strict antenna check beside it),+0.257,0,+0.018 fast,0,0,1048041,"SIGNOFF PASS amudarya: 28 passed; every project script passes (check-tree clk_core skew 0.443 ns and insertion 2.414 ns, hold cells 2.13%, check-em worst 59.5%, scan shift, reset, pinout, handoff 12 checks), strict antenna check no marker; power 66.89 mW; 2 h 21 min; see runs/release_11.rst"
+release_11r,105c918,signoff run --release on the release_11 build (-j 12),+0.257,0,+0.018 fast,0,0,1048041,"SIGNOFF PASS: 29 passed (record included); 31 minutes; see runs/release_11.rst"

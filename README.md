@@ -27,39 +27,33 @@ highest ratio (89.8% of the limit at routing, the ECO stage and stage late), and
 are placed at their pins (doc/plan.rst, "SRAM constant pins" and "Antenna margin"). `signoff run
 --release` on the same build (run release_101r) ends `SIGNOFF PASS amudarya: 29 passed`.
 
-**Release 1.1 is open and not released.** It takes two changes of the frozen RTL (doc/plan.rst,
-"RTL freeze"). The first is for power: clock gates on the 32 output FIFO entries and on the
-measurement unit's per-line registers, and trees of `sg13g2_buf_4` leaves and `sg13g2_buf_8`
-repeaters (commits 6568e6e and f1e0613, runs/power_measure.rst and runs/power_attempts.rst). The
-second repairs four failing cases (doc/design_review.rst, rows F1 to F4): a head switch between a
-sync edge and its burst no longer turns the hue of the line that starts there, also after a line
-with a dropout over its burst or its sync edge, a waiting line that the writer has lapped is
-dropped, and the resampler window keeps two words beyond its taps at every tap count. Each repair
-came with a test that fails on the RTL before it: bench run `switch_burst` (extended for F4 at
-commit 105c918), the extended bench run `relock`, the unit bench's line-timing scenario at 6, 8
-and 10 taps, and the measurement unit check, all but the bench runs in CI's unit step. On commit
-105c918 the bench passes 17 of 17 (throughput 0.48739, run bench_27), and at commit 0a5b857 CI
-passes with mutants 27 of 30 and 19 of 20 caught, the same survivors as before, and the unit
-benches, the measurement unit check and the model check passing (run ci_27,
-runs/release_11_repairs.rst).
+**Release 1.1 is the build of commit 105c918, and the chip is signed off at it:** one `make
+signoff` from a fresh clone with `build/` empty (run release_11, runs/release_11.rst, 2 h 21 min)
+ends `SIGNOFF PASS amudarya: 28 passed`, every project script passes, the strict antenna check of
+the GDS finds no marker, and the target exits 0. `signoff run --release` on the same build (run release_11r, 31 min) ends `SIGNOFF PASS amudarya:
+29 passed`. At commit 105c918 `signoff/pending` held only two of the project's own rows (tree skew
+and antenna margin), which the command does not count; the run's scripts meet both, and the list
+is empty from the commit that records the run. Release 1.1 takes two changes of the frozen RTL (doc/plan.rst, "RTL freeze"). The first is for power: clock gates on the
+32 output FIFO entries and on the measurement unit's per-line registers, and trees of
+`sg13g2_buf_4` leaves and `sg13g2_buf_8` repeaters (commits 6568e6e and f1e0613,
+runs/power_measure.rst and runs/power_attempts.rst), which take the chip from 91.04 to 66.89 mW
+against the 1.1 target of 70.0 mW. The second repairs four failing cases (doc/design_review.rst,
+rows F1 to F4): a head switch between a sync edge and its burst no longer turns the hue of the
+line that starts there, also after a line with a dropout over its burst or its sync edge, a
+waiting line that the writer has lapped is dropped, and the resampler window keeps two words
+beyond its taps at every tap count. Each repair came with a test that fails on the RTL before it:
+bench run `switch_burst` (extended for F4 at commit 105c918), the extended bench run `relock`, the
+unit bench's line-timing scenario at 6, 8 and 10 taps, and the measurement unit check, all but
+the bench runs in CI's unit step. In release_11 the bench passes 17 of 17 on the RTL and the
+netlist, mutants 27 of 30 and 19 of 20 are caught with the same survivors as before, and CI
+passes at commit 0a5b857 (run ci_27, runs/release_11_repairs.rst).
 
-No `make signoff` of the 1.1 RTL has finished, so release 1.0.1 stays the signed-off design. The
-release run of commit 105c918 (release_11, `make signoff` in a fresh clone with `build/` empty, 12
-threads) started at 18:49 and has not ended. The candidate builds are flow runs only
-(runs/release_11_repairs.rst). cand4 (commit a1c59e8) reached the GDS with setup +0.549 ns and a
-power estimate of 66.08 mW against the 1.1 target of 70.0 mW, but its clk_core tree balanced no
-better than 1.719 ns of skew against 0.6, and one net stayed at 145.6% of its antenna limit; both
-stand in `signoff/pending`. The tree stage now re-walks each branch's chain of balance cells and
-raises late gated branches onto copies of full tree buffers (commit c641aa7), and the ECO stage's
-and stage `late`'s routing steps put `sg13g2_buf_4` in front of a gate pin that a diode pass leaves
-unchanged (commits 3b79575 and 472ed22). cand6 (commit b591bf7, cand4's RTL, `make late` in a
-fresh clone) shows both on a whole run: `make check-tree` passes with clk_core skew 0.475 ns and
-insertion at most 2.463 ns, and stage `late` leaves 0 antenna nets with the highest at 89.6% of its
-limit and setup +0.363 ns (runs/release_11_repairs.rst, "Full flow with the tree and antenna
-changes"). cand6 lacks the F4 mend and ran no sign-off, so the pending rows stay until the release
-run measures them.
-Open for 1.1, in this order: the end of release_11, `signoff run --release` on the same build, the
-targets and releases tables from that run, and the integration notes' power breakdown.
+The tree stage re-walks each branch's chain of balance cells and raises late gated branches onto
+copies of full tree buffers (commit c641aa7), and the ECO stage's and stage `late`'s routing steps
+put `sg13g2_buf_4` in front of a gate pin that a diode pass leaves unchanged (commits 3b79575 and
+472ed22). Candidate cand4 without them had 1.719 ns of clk_core skew and one net at 145.6% of its
+antenna limit; release_11 has 0.443 ns and 88.5% (runs/release_11_repairs.rst, "Full flow with the
+tree and antenna changes", and runs/release_11.rst).
 `scan_out[1]`, which follows a busy flop in the functional mode (1.6 mW), and the gated branches
 rooted in `sg13g2_buf_16` (4.5 mW) are listed and not changed, and so is a line whose burst lies
 under a dropout in the first lines after a datapath reset: it keeps T = E, up to 0.24 sample off
@@ -70,6 +64,7 @@ case, runs/release_11_repairs.rst).
 |---|---|---|---|---|
 | 1.0 | f75c5d7 (sign-off step at dc3d0ba) | release_2, repeated as release_3 at 2346353 | SIGNOFF PASS, 28 passed; `--release` 29 passed | 18 markers on four gates (release_3), fails |
 | 1.0.1 | eb7186e | release_101, `--release` as release_101r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
+| 1.1 | 105c918 | release_11, `--release` as release_11r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
 
 Each release is rebuilt with `git checkout <commit>` and `make signoff` with `build/` empty.
 No ECO script or patch is tied to one layout: the ECO stage and stage `late` repair whatever the
@@ -85,41 +80,38 @@ steps run at 6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.4874 | release_2, bench run workload |
-| Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 5a5f323 |
-| Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 5a5f323 |
-| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 41,402 logic cells and 54,069 in all synthesized; 55,501 placed after the ECO stages | release_101 |
-| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_2 |
-| Utilization | 53% at the floorplan | 53.09% at the floorplan, 59.02% after the ECO stages | floorplan report, release_101 |
-| Setup, every mode and corner, extracted, 5% OCV | met | +0.161 ns (functional mode, slow corner) | release_101 |
-| Hold, every mode and corner | met | +0.013 ns (shift mode, fast corner) | release_101 |
-| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_2 |
-| Port-register skew | 3% of the period | clk_adc 0.397 ns against 1.048 | release_2 |
-| Slew, capacitance and fanout | Liberty limits | none over | release_2 |
-| Insertion delay from each clock pad | at most 3.5 ns | 2.790 (clk_core), 2.677 (clk_adc), 1.108 ns (cfg_clk) | `make check-tree` in release_101 |
-| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.476 ns clk_core, 0.435 ns clk_adc, 0.014 ns cfg_clk | `make check-tree` in release_101 |
-| Hold buffers | under 10% of standard-cell area | 2.24% | `make check-tree` in release_101 |
-| Static IR drop | 3% per rail, fed from the pads | VDD 1.18%, VSS 1.16% | release_2 |
-| DC electromigration | technology LEF limits | worst 93.3% (VSS TopVia1 at the west pad strap) | `make check-em` in release_101 |
-| Scan shift | every chain | chains of 4,229 and 4,230 cycles shift exactly | `make check-scan-shift` in release_2 |
-| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_2 |
-| Antenna | no violation | none | release_2 |
-| Antenna, strict deck on the GDS, pad inputs included | no marker | none (release 1.0: 18 markers on 4 gates, release_3) | release_101, `make check-antenna` |
-| Routing | no short, signals on Metal1 to Metal5 | passes | release_2 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_2 |
-| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_2 |
-| LVS | match | matches | release_2 |
-| Power | at most 70.0 mW for release 1.1 | 91.04 mW (functional mode, typical corner, workload activity); 91.15 in release 1.0; 1.1 candidate 66.08 mW, an estimate on the flow's parasitics of stage `late`, not signed off | release_101; cand4 at commit a1c59e8 |
+| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.48739 | release_11, bench run workload |
+| Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 0a5b857 (ci_27) |
+| Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 0a5b857 (ci_27) |
+| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 42,102 logic cells and 54,400 in all synthesized; 55,948 placed after the ECO stages | release_11 |
+| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_11 |
+| Utilization | 53% at the floorplan | 53.97% at the floorplan, 58.73% after the ECO stages | floorplan report, release_11 |
+| Setup, every mode and corner, extracted, 5% OCV | met | +0.257 ns (functional mode, slow corner) | release_11 |
+| Hold, every mode and corner | met | +0.018 ns (shift mode, fast corner) | release_11 |
+| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_11 |
+| Port-register skew | 3% of the period | clk_adc 0.416 ns against 1.048 | release_11 |
+| Slew, capacitance and fanout | Liberty limits | none over | release_11 |
+| Insertion delay from each clock pad | at most 3.5 ns | 2.414 (clk_core), 2.320 (clk_adc), 1.062 ns (cfg_clk) | `make check-tree` in release_11 |
+| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.443 ns clk_core, 0.479 ns clk_adc, 0.013 ns cfg_clk | `make check-tree` in release_11 |
+| Hold buffers | under 10% of standard-cell area | 2.13% | `make check-tree` in release_11 |
+| Static IR drop | 3% per rail, fed from the pads | VDD 0.75%, VSS 0.75% | release_11 |
+| DC electromigration | technology LEF limits | worst 59.5% (VSS TopVia1) | `make check-em` in release_11 |
+| Scan shift | every chain | chains of 4,467 and 4,467 cycles shift exactly | `make check-scan-shift` in release_11 |
+| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_11 |
+| Antenna | no violation | none; every net at most 88.5% of its limit | release_11 |
+| Antenna, strict deck on the GDS, pad inputs included | no marker | none (release 1.0: 18 markers on 4 gates, release_3) | release_11, `make check-antenna` |
+| Routing | no short, signals on Metal1 to Metal5 | passes | release_11 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_11 |
+| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_11 |
+| LVS | match | matches | release_11 |
+| Power | at most 70.0 mW for release 1.1 | 66.89 mW (functional mode, typical corner, workload activity); 91.04 in release 1.0.1 | release_11 |
 
-Rows naming release_101 come from the flow, testbench and layout of commit eb7186e, built from a
-fresh clone in one `make signoff`; rows naming release_2 come from commit f75c5d7 and were not
-re-read for release_101 except where the run record lists them as unchanged (runs/release_101.rst).
-doc/integration.rst and doc/plan.rst quote release_101's power breakdown and stage figures. The
-picture is the database of stage `late` of the release 1.1 candidate cand4 (commit a1c59e8, drawn by
-`make layout-picture` in that build; release_101's looks the same at this size),
-and the board timing was generated from release_2 with `make board-timing` at commit
-5a5f323. CI takes 10 to 30 minutes on these machines (559 s at commit f75c5d7 on the earlier one;
-1,515 s at commit eb7186e on this one, beside the release_101 run).
+Rows naming release_11 come from the flow, testbench and layout of commit 105c918, built from a
+fresh clone in one `make signoff`. doc/integration.rst quotes release_11's power breakdown and
+drop. The picture is the database of stage `late` of release_11 (drawn with flow/image.tcl, as
+`make layout-picture` does), and the board timing was generated from release_2 with `make
+board-timing` at commit 5a5f323. CI takes 10 to 30 minutes on these machines (559 s at commit
+f75c5d7 on the earlier one; 1,515 s at commit eb7186e on this one, beside the release_101 run).
 
 ## Use
 
