@@ -30,11 +30,13 @@ are placed at their pins (doc/plan.rst, "SRAM constant pins" and "Antenna margin
 **Release 1.1 is the build of commit 105c918, and the chip is signed off at it:** one `make
 signoff` from a fresh clone with `build/` empty (run release_11, runs/release_11.rst, 2 h 21 min)
 ends `SIGNOFF PASS amudarya: 28 passed`, every project script passes, the strict antenna check of
-the GDS finds no marker, and the target exits 0. `signoff run --release` on the same build (run release_11r, 31 min) ends `SIGNOFF PASS amudarya:
-29 passed`. At commit 105c918 `signoff/pending` held only two of the project's own rows (tree skew
-and antenna margin), which the command does not count; the run's scripts meet both, and the list
-is empty from the commit that records the run. Release 1.1 takes two changes of the frozen RTL (doc/plan.rst, "RTL freeze"). The first is for power: clock gates on the
-32 output FIFO entries and on the measurement unit's per-line registers, and trees of
+the GDS finds no marker, and the target exits 0. `signoff run --release` on the same build (run
+release_11r, 31 min) ends `SIGNOFF PASS amudarya: 29 passed`. At commit 105c918 `signoff/pending`
+held only two of the project's own rows (tree skew and antenna margin), which the command does not
+count; the run's scripts meet both, and the list is empty from the commit that records the run.
+
+Release 1.1 takes two changes of the frozen RTL (doc/plan.rst, "RTL freeze"). The first is for
+power: clock gates on the 32 output FIFO entries and on the measurement unit's per-line registers, and trees of
 `sg13g2_buf_4` leaves and `sg13g2_buf_8` repeaters (commits 6568e6e and f1e0613,
 runs/power_measure.rst and runs/power_attempts.rst), which take the chip from 91.04 to 66.89 mW
 against the 1.1 target of 70.0 mW. The second repairs four failing cases (doc/design_review.rst,
@@ -45,8 +47,8 @@ beyond its taps at every tap count. Each repair came with a test that fails on t
 bench run `switch_burst` (extended for F4 at commit 105c918), the extended bench run `relock`, the
 unit bench's line-timing scenario at 6, 8 and 10 taps, and the measurement unit check, all but
 the bench runs in CI's unit step. In release_11 the bench passes 17 of 17 on the RTL and the
-netlist, mutants 27 of 30 and 19 of 20 are caught with the same survivors as before, and CI
-passes at commit 0a5b857 (run ci_27, runs/release_11_repairs.rst).
+netlist and mutants 27 of 30 and 19 of 20 are caught. CI passes at commit 0a5b857 with the same
+four surviving mutants as before (run ci_27, runs/release_11_repairs.rst).
 
 The tree stage re-walks each branch's chain of balance cells and raises late gated branches onto
 copies of full tree buffers (commit c641aa7), and the ECO stage's and stage `late`'s routing steps
@@ -54,11 +56,13 @@ put `sg13g2_buf_4` in front of a gate pin that a diode pass leaves unchanged (co
 472ed22). Candidate cand4 without them had 1.719 ns of clk_core skew and one net at 145.6% of its
 antenna limit; release_11 has 0.443 ns and 88.5% (runs/release_11_repairs.rst, "Full flow with the
 tree and antenna changes", and runs/release_11.rst).
-`scan_out[1]`, which follows a busy flop in the functional mode (1.6 mW), and the gated branches
-rooted in `sg13g2_buf_16` (4.5 mW) are listed and not changed, and so is a line whose burst lies
-under a dropout in the first lines after a datapath reset: it keeps T = E, up to 0.24 sample off
-the refined time base while the SCH average settles (12.9 degrees in a first arrangement of the F4
-case, runs/release_11_repairs.rst).
+
+Nothing is open against the targets. Listed and not changed: `scan_out[1]`, which follows a busy
+flop in the functional mode, and the gated clock branches rooted in `sg13g2_buf_16` (1.6 and
+4.5 mW in candidate cand1, runs/power_attempts.rst), and a line whose burst lies under a dropout
+in the first lines after a datapath reset, which keeps T = E up to 0.24 sample off the refined
+time base while the SCH average settles (12.9 degrees in a first arrangement of the F4 case,
+runs/release_11_repairs.rst).
 
 | Release | Commit that builds it | Release run | Verdict | Strict antenna check |
 |---|---|---|---|---|
