@@ -59,3 +59,4 @@ cand6,b591bf7,make late in a fresh clone (8 threads): whole flow to stage late,+
 ci_27,0a5b857,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed; bench 17 of 17, mutants 27 of 30 and 19 of 20 (survivors 22, 28, 29 and control 99, as before), coverage 3 of 3, measurement unit check in unit-fast"
 release_11,105c918,make signoff from a fresh clone with build/ empty (NUM_CORES=12; sign-off -j 6; strict antenna check beside it),+0.257,0,+0.018 fast,0,0,1048041,"SIGNOFF PASS amudarya: 28 passed; every project script passes (check-tree clk_core skew 0.443 ns and insertion 2.414 ns, hold cells 2.13%, check-em worst 59.5%, scan shift, reset, pinout, handoff 12 checks), strict antenna check no marker; power 66.89 mW; 2 h 21 min; see runs/release_11.rst"
 release_11r,105c918,signoff run --release on the release_11 build (-j 12),+0.257,0,+0.018 fast,0,0,1048041,"SIGNOFF PASS: 29 passed (record included); 31 minutes; see runs/release_11.rst"
+ci_final4,4d8dd85,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 525 s; bench 17 of 17, mutants and coverage pass"
