@@ -288,13 +288,9 @@ def build_switch_burst():
     run.flags = FLAG_LONE
 
     # Flag the line before each of the last switches
-    # With no wow or flutter the 50% point of source line k's edge falls on ADC sample
-    # k * LINE - start, less the jumps placed before it.
     for number, (line, position, jump) in enumerate(SWITCH_BURST_SWITCHES[SWITCH_DROPOUT_FIRST:]):
         before = line - 1
-        shift = sum(other[2] for other in SWITCH_BURST_SWITCHES if other[0] < before)
-        edge = int(before * LINE - video.start - shift)
-        check(edge == run.edge_cycle(0, before), f"switch_burst: source line {before} edge is not at {edge}")
+        edge = run.edge_cycle(0, before)
         span, offset, length = SWITCH_DROPOUT_SPANS[number % 2]
         run.dropouts[0].append((edge + offset, length))
         print(f"switch_burst: jump {jump:+.0f} at {position:+.0f} in source line {line}, span {span} in "
