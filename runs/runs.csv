@@ -60,3 +60,6 @@ ci_27,0a5b857,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 
 release_11,105c918,make signoff from a fresh clone with build/ empty (NUM_CORES=12; sign-off -j 6; strict antenna check beside it),+0.257,0,+0.018 fast,0,0,1048041,"SIGNOFF PASS amudarya: 28 passed; every project script passes (check-tree clk_core skew 0.443 ns and insertion 2.414 ns, hold cells 2.13%, check-em worst 59.5%, scan shift, reset, pinout, handoff 12 checks), strict antenna check no marker; power 66.89 mW; 2 h 21 min; see runs/release_11.rst"
 release_11r,105c918,signoff run --release on the release_11 build (-j 12),+0.257,0,+0.018 fast,0,0,1048041,"SIGNOFF PASS: 29 passed (record included); 31 minutes; see runs/release_11.rst"
 ci_final4,4d8dd85,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 525 s; bench 17 of 17, mutants and coverage pass"
+bench_sd,105c918 working tree with switch_dropout as a run of its own,make bench (lock design bench),,,,,,,"FAIL: design check 13 runs (at most 12), bench 18 of 18 passed; the case was folded into switch_burst; see runs/release_11_repairs.rst"
+ci_final5,c56fa4c,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 542 s"
+ci_final6,0ef5f62,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 515 s"
