@@ -809,8 +809,11 @@ lines, at least 0.487) and gives the activity for power. Unit benches outside th
 measure the position-to-output latency, show the one-cycle position update, and time lines that
 have the output bus to themselves at 6, 8 and 10 taps.
 
-One weakness is known. The first burst after acquisition is timed against an edge sliced at the
-SLICE register's level, before the channel's own levels are measured, and ``sch`` starts from
-it. The average then settles over about 16 lines, during which the references drift slowly, so a
-line flagged in the first few lines after acquisition can show a hue error of up to about 9
-degrees (model, head-switch stimulus on the first line of channel 0).
+One weakness is known. The first burst after a datapath reset is timed against an edge sliced at
+the SLICE register's level, before the channel's own levels are measured, and ``sch`` starts from
+it. The average then settles over about 16 lines, during which the references drift slowly. In
+those lines a line flagged by a head switch can be up to about 9 degrees off (model, head-switch
+stimulus on the first line of channel 0), and a line whose burst lies under a dropout keeps T = E,
+up to 0.24 sample from the settled time base (12.9 degrees and 0.32 sample in the model, on the
+switch_burst stimulus with a dropout over the burst of source line 3). So in the first 16 lines after a
+datapath reset a line can show a hue error of up to about 13 degrees.

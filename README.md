@@ -59,10 +59,9 @@ tree and antenna changes", and runs/release_11.rst).
 
 Nothing is open against the targets. Listed and not changed: `scan_out[1]`, which follows a busy
 flop in the functional mode, and the gated clock branches rooted in `sg13g2_buf_16` (1.6 and
-4.5 mW in candidate cand1, runs/power_attempts.rst), and a line whose burst lies under a dropout
-in the first lines after a datapath reset, which keeps T = E up to 0.24 sample off the refined
-time base while the SCH average settles (12.9 degrees in a first arrangement of the F4 case,
-runs/release_11_repairs.rst).
+4.5 mW in candidate cand1, runs/power_attempts.rst), and the weakness of the first 16 lines
+after a datapath reset that the plan states under "Verification" (a hue error of up to about 13
+degrees while the SCH average settles).
 
 | Release | Commit that builds it | Release run | Verdict | Strict antenna check |
 |---|---|---|---|---|
@@ -113,8 +112,7 @@ steps run at 6.
 Rows naming release_11 come from the flow, testbench and layout of commit 105c918, built from a
 fresh clone in one `make signoff`. doc/integration.rst quotes release_11's power breakdown and
 drop. The picture is the database of stage `late` of release_11 (drawn with flow/image.tcl, as
-`make layout-picture` does), and the board timing was generated from release_2 with `make
-board-timing` at commit 5a5f323. CI takes 10 to 30 minutes on these machines (559 s at commit
+`make layout-picture` does). CI takes 10 to 30 minutes on these machines (559 s at commit
 f75c5d7 on the earlier one; 1,515 s at commit eb7186e on this one, beside the release_101 run).
 
 ## Use
