@@ -6,8 +6,8 @@ budgets, or by reading a routed chip and its sign-off run, with its fix and the 
 must show the fix holds. Rows R1 to R12 come from the first review of the architecture, rows S1 to
 S6 from a second reading of the plan and the requirements, rows C1 to C10 from a reading of the
 first routed chip and its sign-off run, rows C11 to C14 from the closure rebuild and the
-release runs, rows F1 to F3 from simulation of release 1.0.1's RTL against the requirements, and row F4 from
-the same simulation of the RTL with those repairs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
+release runs, rows F1 to F3 from simulation of release 1.0.1's RTL against the requirements, and rows F4
+and F5 from the same simulation of the RTL with those repairs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
 test or run that covers it; the complete sign-off of the release build, run release_2 (runs,
 "Second release run"), ends SIGNOFF PASS with every project script passing, and its figures are
 quoted where a row measures something. A row whose test has not run yet says so in the last
@@ -354,3 +354,21 @@ column.
        and 0.03 sample in the model's check. It fails on the RTL with F1 to F3 alone and passes
        on the repaired RTL. The measurement unit check has two such switches and fails on the
        same earlier RTL.
+   * - F5
+     - A head switch between a sync edge and its burst followed by a predicted reference, the
+       sync edge of the first or second line after it lying under a dropout. The prediction
+       2T − T_prev extended the split edge, which is timed on the old time base, and the line
+       after the switch took I_prev, which spans it. Lines around the switch were up to half a
+       subcarrier cycle off.
+     - serious
+     - The prediction is extended from an anchor on the new time base, the split edge moved by
+       the burst's move, with the period from before the switch, and a predicted reference
+       after a split is itself split. A line whose T(n−1) is split is linear and takes I_own
+       (plan, "Acceptance window and acquisition" and "Profile").
+     - Bench run ``switch_burst``, extended with eight switches whose first or second line
+       after has its sync edge flagged: every judged line within 1.0 degree in the model's
+       check, and the switch line of a switch of 4 samples or more with a predicted next edge
+       one subcarrier cycle from its place, as the plan allows. The model before the repair
+       fails it on 21 lines, up to 151 degrees. It fails on release 1.1's RTL and passes on
+       the repaired RTL. The measurement unit check has eight such switches on three channels
+       and fails on release 1.1's RTL.

@@ -17,6 +17,9 @@ RING_TRANSFER = 3.4 * 28.636
 EDGE_CLEARANCE = 600
 HUE_LIMIT = 5.0
 
+# Input samples in one subcarrier cycle
+CYCLE = 8.0
+
 # Late coefficients are rows of a softer filter written over the video filter
 VIDEO_ROWS = coefficients.design()
 SOFT_ROWS = coefficients.design(cutoff=0.22, window="hann")
@@ -102,6 +105,10 @@ class Run:
 
     def edge_cycle(self, c, line):
         return self.channels[c].line_edge(self.source_times()[c], line)
+
+    def edge_flagged(self, c, line):
+        edge = self.edge_cycle(c, line)
+        return any(first <= edge < first + length for first, length in self.dropouts[c])
 
 
 def build_workload():
@@ -263,23 +270,34 @@ def build_relock():
 # Head switches of the switch_burst run as (source line, samples after the 50% point of its sync
 # edge, jump in samples)
 # The first four lie between the sync edge and the burst. The next two jump forward over the edge.
-# The last four lie between the edge and the burst of a line whose line before has a dropout.
+# The next four lie between the edge and the burst of a line whose line before has a dropout.
+# The last eight lie between the edge and the burst of a line whose first or second line after has
+# its sync edge under a dropout.
 SWITCH_BURST_SWITCHES = ((4, 140.0, 4.0), (9, 8.0, -3.0), (14, 72.0, -6.0), (19, 136.0, -4.0), (24, -1.0, 4.0),
-                         (29, 1.0, 5.0), (46, 140.0, -5.0), (51, 4.0, 3.0), (56, 96.0, 6.0), (61, 30.0, -6.0))
+                         (29, 1.0, 5.0), (46, 140.0, -5.0), (51, 4.0, 3.0), (56, 96.0, 6.0), (61, 30.0, -6.0),
+                         (71, 140.0, 5.0), (76, 4.0, -3.0), (81, 8.0, -6.0), (86, 136.0, 6.0), (91, 72.0, 3.0),
+                         (96, 100.0, -5.0), (101, 30.0, -3.0), (106, 120.0, 4.0))
 SWITCH_DROPOUT_FIRST = 6
+SWITCH_EDGE_FIRST = 10
 
-# Dropout spans on the line before each of the last switches, in turn, as (first sample after the
-# sync edge, length)
+# Dropout spans on the line before each of the four switches from source line 46, in turn, as (first
+# sample after the sync edge, length)
 # Span A covers the burst window and span B the sync edge, so the switch line has no burst distance
 # from the line before to compare with.
 SWITCH_DROPOUT_SPANS = (("A", 140, 100), ("B", -20, 60))
+
+# Lines after the switch line whose sync edge is flagged after each of the last eight switches, in
+# turn, and the span as (first sample after the sync edge, length)
+# The edge is not taken, so its reference is predicted after a split one.
+SWITCH_EDGE_AFTER = ((1, "first"), (2, "second"))
+SWITCH_EDGE_SPAN = (-20, 60)
 
 
 def build_switch_burst():
     # After the first six switches, four lines without sync make the channel restart, and a fifth
     # one, right after the first edge found, restarts it again from SECOND, so that the next edge has
     # the same burst phase as that lone edge
-    run = Run("switch_burst", 66.0, 12)
+    run = Run("switch_burst", 111.0, 12)
     video = StaircaseVideo(head_switches=SWITCH_BURST_SWITCHES, noise=0.3, seed=1200, start=1000.0,
                            first_line=40, blank_lines=(33, 34, 35, 36, 38))
     run.channels[0] = video
@@ -287,8 +305,9 @@ def build_switch_burst():
     run.registers = [(0x0003, 512)]
     run.flags = FLAG_LONE
 
-    # Flag the line before each of the last switches
-    for number, (line, position, jump) in enumerate(SWITCH_BURST_SWITCHES[SWITCH_DROPOUT_FIRST:]):
+    # Flag the line before each of the four switches from source line 46
+    switches = SWITCH_BURST_SWITCHES[SWITCH_DROPOUT_FIRST:SWITCH_EDGE_FIRST]
+    for number, (line, position, jump) in enumerate(switches):
         before = line - 1
         edge = run.edge_cycle(0, before)
         span, offset, length = SWITCH_DROPOUT_SPANS[number % 2]
@@ -296,6 +315,17 @@ def build_switch_burst():
         print(f"switch_burst: jump {jump:+.0f} at {position:+.0f} in source line {line}, span {span} in "
               f"source line {before} at samples {edge + offset} to {edge + offset + length - 1} "
               f"(edge at {edge})")
+
+    # Flag the sync edge of the first or the second line after each of the last eight switches
+    offset, length = SWITCH_EDGE_SPAN
+    for number, (line, position, jump) in enumerate(SWITCH_BURST_SWITCHES[SWITCH_EDGE_FIRST:]):
+        lines, which = SWITCH_EDGE_AFTER[number % 2]
+        after = line + lines
+        edge = run.edge_cycle(0, after)
+        run.dropouts[0].append((edge + offset, length))
+        print(f"switch_burst: jump {jump:+.0f} at {position:+.0f} in source line {line}, sync edge of source "
+              f"line {after} ({which} line after) flagged at samples {edge + offset} to "
+              f"{edge + offset + length - 1} (edge at {edge})")
     return run
 
 
@@ -551,11 +581,19 @@ def check_switches(run, case, result):
         raise SystemExit(f"generate: {run.name}: {error}")
     failures = 0
     for (source, position, jump), number, line, error, shift, linear in rows:
-        good = abs(error) <= SWITCH_HUE_LIMIT and abs(shift) <= SWITCH_SHIFT_LIMIT
+        # Allow the switch line one subcarrier cycle off when a switch of 4 samples or more has its
+        # next edge predicted, because the burst then gives the switch only modulo 8 samples
+        cycle_off = number == source and abs(jump) >= 4 and run.edge_flagged(0, source + 1)
+        place = abs(abs(shift) - CYCLE) if cycle_off else abs(shift)
+        good = abs(error) <= SWITCH_HUE_LIMIT and place <= SWITCH_SHIFT_LIMIT
         failures += not good
+        if not good:
+            note = " FAIL, one subcarrier cycle off allowed" if cycle_off else " FAIL"
+        else:
+            note = ", placed one subcarrier cycle off, as the plan allows" if cycle_off else ""
         print(f"{run.name}: jump {jump:+.0f} at {position:+.0f} in source line {source}, line {line} (source "
               f"{number}) {'linear' if linear else 'quadratic'}: hue {error:+6.1f} degrees, picture "
-              f"{shift:+5.2f} samples{'' if good else ' FAIL'}")
+              f"{shift:+5.2f} samples{note}")
     check(not failures, f"{run.name}: {failures} lines beyond {SWITCH_HUE_LIMIT:.0f} degrees or "
                         f"{SWITCH_SHIFT_LIMIT} sample")
 

@@ -167,18 +167,19 @@ class Measurement:
         self.predicted_count = 0
         self.expected = 0
         self.expected_unwrapped = 0
-        self.previous = None
+        self.anchor = None
+        self.after_split = False
         self.candidate = None
         self.last_sample = None
         self.levels = []
 
     def issue(self, reference, events):
-        self.previous = reference
         events.append(("ref", reference))
 
     def restart(self, i, events):
         self.state = SEARCH
-        self.previous = None
+        self.anchor = None
+        self.after_split = False
         self.burst_last_valid = False
         events.append(("restart", i))
 
@@ -200,6 +201,7 @@ class Measurement:
         time, unwrapped, addr = edge, candidate.edge_unwrapped, candidate.addr
         phase = error = None
         split = False
+        jump = 0
         usable = (candidate.burst_clean
                   and abs(candidate.i_sum) + abs(candidate.q_sum) >= self.settings.burst_min)
         if usable:
@@ -209,8 +211,12 @@ class Measurement:
             offset = distance % 1024
 
             # A burst that moved against the edge since the last usable one marks a head switch after the edge
-            split = (self.burst_last_valid
-                     and abs(wrap(distance - self.burst_last - 1024 * self.burst_half, 11)) > SPLIT_LIMIT)
+            moved = wrap(distance - self.burst_last - 1024 * self.burst_half, 11)
+            split = self.burst_last_valid and abs(moved) > SPLIT_LIMIT
+
+            # A split edge moves by the burst's move and by the refinement of the last usable burst
+            if split:
+                jump = moved + (wrap(16 * (self.burst_last % 1024) - self.sch, 14) >> 4)
             self.burst_last = distance
             self.burst_half = 1
             self.burst_last_valid = not split
@@ -229,27 +235,40 @@ class Measurement:
         else:
             self.burst_half ^= 1
 
-        self.finished = (time, addr, unwrapped, edge, phase, error, split)
+        self.finished = (time, addr, unwrapped, edge, phase, error, split, jump)
 
     def conclude(self, i, events):
         # Issue the reference at the end of the hold-off
-        time, addr, unwrapped, edge, phase, error, split = self.finished
+        time, addr, unwrapped, edge, phase, error, split, jump = self.finished
         reference = Reference(time, addr, False, unwrapped, i)
         reference.edge = edge
         reference.phase = phase
         reference.sch_error = error
         reference.split = split
 
-        # Advance the acquisition state
+        # Anchor the prediction on the time base after a head switch, to the nearest subcarrier cycle
+        anchor_time = (time + jump) % TIME_MODULUS
+        anchor_addr = (addr + wrap((anchor_time >> 8) - (time >> 8), 16)) % STORE
+        anchor = Reference(anchor_time, anchor_addr, False, unwrapped + jump, i)
+
+        # Advance the acquisition state, stepping by the period before a switch until a measured
+        # reference follows it
         if self.state == SEARCH:
             self.state = SECOND
-            self.expected = (time + 256 * LINE) % TIME_MODULUS
-            self.expected_unwrapped = unwrapped + 256 * LINE
+            step, step_unwrapped = 256 * LINE, 256 * LINE
         else:
             self.state = LOCKED
             self.predicted_count = 0
-            self.expected = (2 * time - self.previous.time) % TIME_MODULUS
-            self.expected_unwrapped = 2 * unwrapped - self.previous.unwrapped
+            if self.after_split:
+                step = self.expected - self.anchor.time
+                step_unwrapped = self.expected_unwrapped - self.anchor.unwrapped
+            else:
+                step = time - self.anchor.time
+                step_unwrapped = unwrapped - self.anchor.unwrapped
+        self.expected = (anchor_time + step) % TIME_MODULUS
+        self.expected_unwrapped = anchor.unwrapped + step_unwrapped
+        self.anchor = anchor
+        self.after_split = split
         self.issue(reference, events)
 
     def window_passed(self, i, events):
@@ -261,11 +280,16 @@ class Measurement:
             self.restart(i, events)
             return
         self.burst_half ^= 1
-        previous = self.previous
-        addr = (previous.addr + wrap((self.expected >> 8) - (previous.time >> 8), 16)) % STORE
+        anchor = self.anchor
+        addr = (anchor.addr + wrap((self.expected >> 8) - (anchor.time >> 8), 16)) % STORE
         reference = Reference(self.expected, addr, True, self.expected_unwrapped, i)
-        self.expected = (2 * self.expected - previous.time) % TIME_MODULUS
-        self.expected_unwrapped = 2 * self.expected_unwrapped - previous.unwrapped
+
+        # After a split, the predicted time is known only to whole subcarrier cycles, so its line
+        # is placed from the next reference
+        reference.split = self.after_split
+        self.expected = (2 * self.expected - anchor.time) % TIME_MODULUS
+        self.expected_unwrapped = 2 * self.expected_unwrapped - anchor.unwrapped
+        self.anchor = reference
         self.issue(reference, events)
 
     def step(self, i, x, flag):
@@ -386,12 +410,15 @@ class Profile:
         interval_own = wrap(closing.time - start.time, 24)
         second = interval_own - interval_previous
         split = start.split or closing.split
-        linear = abs(second) > self.settings.head_switch or start.predicted or split
+        linear = abs(second) > self.settings.head_switch or start.predicted or split or before.split
         origin = start
         if linear:
             last = self.last_interval
             if split:
                 chosen = last
+            elif before.split:
+                # I_prev spans the switch, so the slope comes from I_own, on one time base
+                chosen = interval_own
             elif abs(interval_previous - last) <= abs(interval_own - last):
                 chosen = interval_previous
             else:

@@ -89,6 +89,7 @@ module tbc_measure (
   wire [3:0][10:0] burst_last;
   reg [3:0] burst_last_valid;
   reg [3:0] burst_half;
+  reg [3:0] after_split;
   reg [3:0] job_pending;
 
   genvar lane;
@@ -520,6 +521,8 @@ module tbc_measure (
   wire [13:0] job_sch;
   wire [23:0] job_time;
   wire [11:0] job_addr;
+  wire [23:0] job_anchor_time;
+  wire [11:0] job_anchor_addr;
   wire [23:0] job_next;
 
   always @(posedge clk or negedge rst_n) begin
@@ -563,6 +566,8 @@ module tbc_measure (
     .burst_last_valid(burst_last_valid[job_channel]),
     .burst_half(burst_half[job_channel]),
     .searching(lock_state[job_channel] == SEARCH),
+    .after_split(after_split[job_channel]),
+    .expected(expected[job_channel]),
     .last_time(last_time[job_channel]),
     .accept(job_issue),
     .ready(job_ready),
@@ -572,6 +577,8 @@ module tbc_measure (
     .sch_next(job_sch),
     .ref_time(job_time),
     .ref_addr(job_addr),
+    .anchor_time(job_anchor_time),
+    .anchor_addr(job_anchor_addr),
     .next_expected(job_next)
   );
 
@@ -583,6 +590,7 @@ module tbc_measure (
       sch_valid <= 4'd0;
       burst_last_valid <= 4'd0;
       burst_half <= 4'd0;
+      after_split <= 4'd0;
       job_pending <= 4'd0;
     end else begin
       if (p2_level)
@@ -590,6 +598,7 @@ module tbc_measure (
       if (p6_lost) begin
         lock_state[p6_channel] <= SEARCH;
         burst_last_valid[p6_channel] <= 1'b0;
+        after_split[p6_channel] <= 1'b0;
       end
 
       // Count the lines since the last usable burst, whose alternation the split test expects
@@ -602,6 +611,7 @@ module tbc_measure (
         lock_state[job_channel] <= lock_state[job_channel] == SEARCH ? SECOND : LOCKED;
         miss_count[job_channel] <= 2'd0;
         burst_half[job_channel] <= job_usable || !burst_half[job_channel];
+        after_split[job_channel] <= job_split;
         if (job_usable) begin
           sch_valid[job_channel] <= 1'b1;
           burst_last_valid[job_channel] <= !job_split;
@@ -639,8 +649,8 @@ module tbc_measure (
           track_burst <= 11'd0;
         end else if (track_job) begin
           track_expected <= job_next;
-          track_last_time <= job_time;
-          track_last_addr <= job_addr;
+          track_last_time <= job_anchor_time;
+          track_last_addr <= job_anchor_addr;
           if (job_usable) begin
             track_sch <= job_sch;
             track_burst <= job_burst;
@@ -676,7 +686,7 @@ module tbc_measure (
       ref_time <= p6_predict ? p6_expected : job_time;
       ref_addr <= p6_predict ? p6_addr : job_addr;
       ref_predicted <= p6_predict;
-      ref_split <= !p6_predict && job_split;
+      ref_split <= p6_predict ? after_split[p6_channel] : job_split;
       restart <= p6_lost ? 4'd1 << p6_channel : 4'd0;
     end
   end

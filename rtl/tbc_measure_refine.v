@@ -17,6 +17,8 @@ module tbc_measure_refine (
   input burst_last_valid,
   input burst_half,
   input searching,
+  input after_split,
+  input [23:0] expected,
   input [23:0] last_time,
   input accept,
   output ready,
@@ -26,6 +28,8 @@ module tbc_measure_refine (
   output reg [13:0] sch_next,
   output reg [23:0] ref_time,
   output reg [11:0] ref_addr,
+  output reg [23:0] anchor_time,
+  output reg [11:0] anchor_addr,
   output reg [23:0] next_expected
 );
 
@@ -74,6 +78,9 @@ module tbc_measure_refine (
   reg [9:0] error;
   reg [10:0] shift_sum;
   reg [12:0] addr_sum;
+  reg [11:0] jump;
+  reg [12:0] anchor_sum;
+  reg [13:0] anchor_addr_sum;
 
   assign ready = stage == READY;
 
@@ -98,6 +105,10 @@ module tbc_measure_refine (
   wire        moved = alternation[10] ? alternation < 11'd1664 : alternation > 11'd384;
   wire        split_found = usable && burst_last_valid && moved;
 
+  // Move a split edge by the burst's move and the last usable burst's refinement
+  // This anchors the next prediction on the new time base, to the nearest subcarrier cycle.
+  wire [9:0] settled = burst_last[9:0] - sch[13:4] - {9'd0, sch[3:0] != 4'd0};
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= IDLE;
@@ -115,6 +126,11 @@ module tbc_measure_refine (
       ref_time <= 24'd0;
       addr_sum <= 13'd0;
       ref_addr <= 12'd0;
+      jump <= 12'd0;
+      anchor_sum <= 13'd0;
+      anchor_time <= 24'd0;
+      anchor_addr_sum <= 14'd0;
+      anchor_addr <= 12'd0;
       next_expected <= 24'd0;
     end else begin
       case (stage)
@@ -155,11 +171,13 @@ module tbc_measure_refine (
         end
         ERROR: begin
           split <= split_found;
+          jump <= split_found ? {alternation[10], alternation} + {{2{settled[9]}}, settled} : 12'd0;
           error <= usable && sch_valid && !split_found ? difference[13:4] : 10'd0;
           stage <= SHIFT;
         end
         SHIFT: begin
           shift_sum <= {3'd0, edge_fraction} + {error[9], error};
+          anchor_sum <= {5'd0, edge_fraction} + {{3{error[9]}}, error} + {jump[11], jump};
           sch_next <= sch_valid ? sch + {{4{error[9]}}, error} : {burst_distance[9:0], 4'd0};
           stage <= TIME;
         end
@@ -168,6 +186,8 @@ module tbc_measure_refine (
         TIME: begin
           ref_time <= {edge_index + {{13{shift_sum[10]}}, shift_sum[10:8]} - 16'd1, shift_sum[7:0]};
           addr_sum <= {1'b0, edge_addr} + {{10{shift_sum[10]}}, shift_sum[10:8]} - 13'd1;
+          anchor_time <= {edge_index + {{11{anchor_sum[12]}}, anchor_sum[12:8]} - 16'd1, anchor_sum[7:0]};
+          anchor_addr_sum <= {2'd0, edge_addr} + {{9{anchor_sum[12]}}, anchor_sum[12:8]} - 14'd1;
           stage <= STEP;
         end
         STEP: begin
@@ -177,12 +197,25 @@ module tbc_measure_refine (
             ref_addr <= 12'd0;
           else
             ref_addr <= addr_sum[11:0];
+          if (anchor_addr_sum[13])
+            anchor_addr <= anchor_addr_sum[11:0] + 12'd3072;
+          else if (anchor_addr_sum >= 14'd3072)
+            anchor_addr <= anchor_addr_sum[11:0] - 12'd3072;
+          else
+            anchor_addr <= anchor_addr_sum[11:0];
+
           // Hold the step to the next line here until the sum is formed
-          next_expected <= searching ? LINE_STEP : ref_time - last_time;
+          // After a split, keep the period from before the switch until a measured edge follows.
+          if (searching)
+            next_expected <= LINE_STEP;
+          else if (after_split)
+            next_expected <= expected - last_time;
+          else
+            next_expected <= ref_time - last_time;
           stage <= NEXT;
         end
         NEXT: begin
-          next_expected <= ref_time + next_expected;
+          next_expected <= anchor_time + next_expected;
           stage <= READY;
         end
         READY: begin

@@ -76,6 +76,7 @@ module tbc_profile #(
   reg        predicted_held;
   reg        split_held;
   reg        split_start_held;
+  reg        split_before_held;
   reg [23:0] start_held;
   reg [11:0] base_held;
   reg [15:0] back_held;
@@ -97,6 +98,7 @@ module tbc_profile #(
   wire [47:0] addr_mid_all;
   wire [47:0] addr_new_all;
   wire [3:0]  predicted_mid_all;
+  wire [3:0]  split_old_all;
   wire [3:0]  split_mid_all;
   wire [3:0]  split_new_all;
   wire [95:0] interval_last_all;
@@ -141,7 +143,8 @@ module tbc_profile #(
   // Test for a head switch
   wire signed [25:0] threshold = {10'd0, head_switch};
   wire signed [25:0] difference_wide = {second_difference[24], second_difference};
-  wire               line_is_linear = predicted_held | split_held | (difference_wide > threshold) | (difference_wide + threshold < 26'sd0);
+  wire               line_is_linear = predicted_held | split_held | split_before_held | (difference_wide > threshold) |
+                                    (difference_wide + threshold < 26'sd0);
 
   // Choose the interval nearer L
   // |I_prev - L| <= |I_own - L| exactly when D2 and I_prev + I_own - 2L are zero or share a sign.
@@ -196,6 +199,7 @@ module tbc_profile #(
       predicted_held <= 1'b0;
       split_held <= 1'b0;
       split_start_held <= 1'b0;
+      split_before_held <= 1'b0;
       start_held <= 24'd0;
       base_held <= 12'd0;
       back_held <= 16'd0;
@@ -221,6 +225,7 @@ module tbc_profile #(
           predicted_held <= predicted_mid_all[channel];
           split_held <= fetch_split_mid | split_new_all[channel];
           split_start_held <= fetch_split_mid;
+          split_before_held <= split_old_all[channel];
           start_held <= fetch_split_mid ? split_start : fetch_time_mid;
           base_held <= fetch_split_mid ? addr_new_all[12*channel +: 12] : addr_mid_all[12*channel +: 12];
           back_held <= split_back;
@@ -242,7 +247,8 @@ module tbc_profile #(
         end
         DECIDE: begin
           linear_held <= line_is_linear;
-          choose_prev <= prefer_prev;
+          // Take I_own after a split T(n-1), because I_prev spans the switch
+          choose_prev <= prefer_prev & ~split_before_held;
           choose_last <= split_held;
           state <= SLOPE;
         end
@@ -289,6 +295,7 @@ module tbc_profile #(
       reg [11:0] addr_new;
       reg        predicted_mid;
       reg        predicted_new;
+      reg        split_old;
       reg        split_mid;
       reg        split_new;
       reg [23:0] interval_last_channel;
@@ -338,6 +345,7 @@ module tbc_profile #(
           addr_new <= 12'd0;
           predicted_mid <= 1'b0;
           predicted_new <= 1'b0;
+          split_old <= 1'b0;
           split_mid <= 1'b0;
           split_new <= 1'b0;
         end else begin
@@ -348,6 +356,7 @@ module tbc_profile #(
           addr_new <= ref_addr;
           predicted_mid <= predicted_new;
           predicted_new <= ref_predicted;
+          split_old <= split_mid;
           split_mid <= split_new;
           split_new <= ref_split;
         end
@@ -380,6 +389,7 @@ module tbc_profile #(
       assign addr_mid_all[12*c +: 12] = addr_mid;
       assign addr_new_all[12*c +: 12] = addr_new;
       assign predicted_mid_all[c] = predicted_mid;
+      assign split_old_all[c] = split_old;
       assign split_mid_all[c] = split_mid;
       assign split_new_all[c] = split_new;
       assign interval_last_all[24*c +: 24] = interval_last_channel;

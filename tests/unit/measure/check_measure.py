@@ -33,6 +33,7 @@ class Channel:
         self.expected = 0
         self.prev_time = 0
         self.prev_addr = 0
+        self.after_split = False
         self.sch = 0
         self.sch_valid = False
         self.burst_last = 0
@@ -58,11 +59,15 @@ def burst_offset(burst_i, burst_q, fraction):
 def finish(ch, burst_min, out):
     error = 0
     split = False
+    moved = 0
     usable = ch.burst_clean and abs(ch.burst_i) + abs(ch.burst_q) >= burst_min
     if usable:
         distance = burst_offset(ch.burst_i, ch.burst_q, ch.edge_time & 255)
         offset = distance % 1024
-        split = ch.burst_last_valid and abs(wrap(distance - ch.burst_last - 1024 * ch.burst_half, 11)) > 384
+        moved = wrap(distance - ch.burst_last - 1024 * ch.burst_half, 11)
+        split = ch.burst_last_valid and abs(moved) > 384
+        if split:
+            moved += wrap(16 * (ch.burst_last % 1024) - ch.sch, 14) >> 4
         ch.burst_last = distance
         ch.burst_half = 1
         ch.burst_last_valid = not split
@@ -79,15 +84,23 @@ def finish(ch, burst_min, out):
     time = (ch.edge_time + (error >> 4)) % (1 << 24)
     addr = (ch.edge_addr + wrap((time >> 8) - (ch.edge_time >> 8), 16)) % 3072
     out.append(("ref", time, addr, 0, int(split)))
+
+    # Anchor a split edge on the refined time base after the switch
+    anchor = (time + (moved if split else 0)) % (1 << 24)
+    anchor_addr = (addr + wrap((anchor >> 8) - (time >> 8), 16)) % 3072
+
+    # Keep the period from before a switch until a measured edge follows it
     if ch.state == "SEARCH":
         ch.state = "SECOND"
-        ch.expected = (time + 256 * LINE) % (1 << 24)
+        step = 256 * LINE
     else:
         ch.state = "LOCKED"
-        ch.expected = (2 * time - ch.prev_time) % (1 << 24)
+        step = ch.expected - ch.prev_time if ch.after_split else time - ch.prev_time
+    ch.expected = (anchor + step) % (1 << 24)
     ch.misses = 0
-    ch.prev_time = time
-    ch.prev_addr = addr
+    ch.prev_time = anchor
+    ch.prev_addr = anchor_addr
+    ch.after_split = split
 
 
 def measure(ch, x, dropout, index, addr, window, burst_min, out):
@@ -140,12 +153,13 @@ def measure(ch, x, dropout, index, addr, window, burst_min, out):
         if ch.state == "SECOND" or ch.misses == 3:
             ch.state = "SEARCH"
             ch.burst_last_valid = False
+            ch.after_split = False
             out.append(("restart",))
         else:
             ch.misses += 1
             ch.burst_half ^= 1
             addr = (ch.prev_addr + wrap((ch.expected >> 8) - (ch.prev_time >> 8), 16)) % 3072
-            out.append(("ref", ch.expected, addr, 1, 0))
+            out.append(("ref", ch.expected, addr, 1, int(ch.after_split)))
             following = (2 * ch.expected - ch.prev_time) % (1 << 24)
             ch.prev_time = ch.expected
             ch.prev_addr = addr
@@ -159,11 +173,13 @@ def waveform(channel, lines, rng):
     """Sampled sync and burst of one channel, with its own scenario."""
     scenario = [
         dict(start=200.3, period=1820.0, jitter=0.0, missing=set(), half=set(),
-             dropouts={5: (600, 40), 9: (180, 10)}, switches={20: 3.0}),
+             dropouts={5: (600, 40), 9: (180, 10), 27: (-20, 60), 33: (-20, 60), 40: (-20, 60), 46: (-20, 60)},
+             switches={20: 3.0, 26: 3.0, 32: -5.0, 38: 6.0, 44: -4.0}),
         dict(start=201.8, period=1820.37, jitter=2.5, missing=set(), half=set(),
-             dropouts={7: (-5, 15), 12: (25, 5), 24: (170, 20), 32: (-5, 15)}, switches={25: -4.0, 33: 5.0}),
+             dropouts={7: (-5, 15), 12: (25, 5), 24: (170, 20), 32: (-5, 15), 40: (-20, 60), 46: (-20, 60)},
+             switches={25: -4.0, 33: 5.0, 39: 6.0, 45: -3.0}),
         dict(start=203.55, period=1819.71, jitter=1.0, missing={10, 11, 12, 13, 14, 15, 17},
-             half=set(), dropouts={}),
+             half=set(), dropouts={32: (-20, 60), 39: (-20, 60)}, switches={30: 5.0, 38: -3.0}),
         dict(start=-709.7, period=1820.0, jitter=1.5, missing={0}, half={0, 1, 2, 3, 4, 5, 6, 25, 26, 27},
              dropouts={}),
     ][channel]
@@ -172,6 +188,8 @@ def waveform(channel, lines, rng):
 
     # Jump the time base between a line's sync edge and its burst
     # Channel 1 jumps on lines after a dropout over the burst and after a predicted reference.
+    # Channels 0 to 2 also jump one or two lines before a dropout over a sync edge, which leaves
+    # that edge predicted after the split.
     switches = scenario.get("switches", {})
     edges = [edge + sum(jump for line, jump in switches.items() if n > line) for n, edge in enumerate(edges)]
     samples = []
@@ -211,7 +229,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder holding tbc_measure*.v")
     parser.add_argument("--build", default=str(ROOT / "build" / "measure"))
-    parser.add_argument("--lines", type=int, default=40)
+    parser.add_argument("--lines", type=int, default=52)
     parser.add_argument("--window", type=int, default=128)
     parser.add_argument("--burst-min", type=int, default=64)
     parser.add_argument("--seed", type=int, default=7)
@@ -230,6 +248,9 @@ def main():
             x, dropout = waves[channel][k]
             gap = rng.choice([1, 2, 3]) if rng.random() < 0.03 else 0
             stream.append((gap, channel, x, dropout, k % 65536, k % 3072))
+    if len(stream) > 400000:
+        print(f"FAIL: {len(stream)} samples do not fit the testbench's 400,000 stimulus words")
+        return 1
     stimulus = build / "stimulus.hex"
     with open(stimulus, "w") as handle:
         for gap, channel, x, dropout, index, addr in stream:
@@ -245,7 +266,8 @@ def main():
     for channel in range(4):
         refs = [e for e in expected[channel] if e[0] == "ref"]
         print(f"check_measure: channel {channel} expects {len(refs)} references "
-              f"({sum(e[3] for e in refs)} predicted, {sum(e[4] for e in refs)} split) and {len(expected[channel]) - len(refs)} restarts")
+              f"({sum(e[3] for e in refs)} predicted, {sum(e[4] for e in refs)} split, "
+              f"{sum(e[3] & e[4] for e in refs)} both) and {len(expected[channel]) - len(refs)} restarts")
 
     # Simulate the RTL
     rtl = pathlib.Path(args.rtl)
