@@ -63,3 +63,6 @@ ci_final4,4d8dd85,.ci/run on a clean clone under env -i with an empty HOME,,,,,,
 bench_sd,105c918 working tree with switch_dropout as a run of its own,make bench (lock design bench),,,,,,,"FAIL: design check 13 runs (at most 12), bench 18 of 18 passed; the case was folded into switch_burst; see runs/release_11_repairs.rst"
 ci_final5,c56fa4c,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 542 s"
 ci_final6,0ef5f62,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 515 s"
+ci_final7,762e6f1,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 613 s"
+bench_old32,762e6f1 RTL (release 1.1) with d826a38's vectors and testbench,signoff --only bench,,,,,,,"FAIL as expected on switch_burst at channel 0 line 32 (source line 71, first switch with a predicted edge after it); see runs/release_12_repairs.rst"
+bench_32,d826a38 working tree,make bench (lock design bench),,,,,,,"PASS 17 of 17, runs 48 s; see runs/release_12_repairs.rst"
