@@ -361,10 +361,11 @@ column.
        after the switch took I_prev, which spans it. Lines around the switch were up to half a
        subcarrier cycle off.
      - serious
-     - The prediction is extended from an anchor on the new time base, the split edge moved by
-       the burst's move, with the period from before the switch, and a predicted reference
-       after a split is itself split. A line whose T(n−1) is split is linear and takes I_own
-       (plan, "Acceptance window and acquisition" and "Profile").
+     - A split reference is moved onto the new time base by the burst's move, to the nearest
+       subcarrier cycle, and the next edge is predicted from it with the period from before the
+       switch. A predicted reference after a split is itself split, and a line whose T(n−1) is
+       split is linear and takes I_own (plan, "Burst refinement", "Acceptance window and
+       acquisition" and "Profile").
      - Bench run ``switch_burst``, extended with eight switches whose first or second line
        after has its sync edge flagged: every judged line within 1.0 degree in the model's
        check, and the switch line of a switch of 4 samples or more with a predicted next edge

@@ -208,12 +208,21 @@ datapath reset clear ``burst_last_valid``. In the bench runs, with wow and flutt
 Only the burst time modulo 1,024 units (4 samples) refines the edge: d = b mod 1024. The channel
 keeps an average ``sch`` of d in 1/16 unit (14 bits, modulo 16,384) and a flag ``sch_valid``:
 
-* if the reference is split: e = 0, and sch is left alone;
+* if the reference is split: sch is left alone;
 * else if ``sch_valid`` = 0: sch = 16d, sch_valid = 1, e = 0;
 * else: e = wrap14(16d − sch), sch = (sch + (e >>> 4)) mod 16384.
 
 The reference is T = E + (e >>> 4), with its address moved by the change of the integer part
-(at most 2 samples, modulo 3,072). Every change of an integer part that moves an address is
+(at most 2 samples, modulo 3,072). A split reference is T = E + j instead, with
+
+j = wrap11(b − burst_last − 1024 × burst_half + (wrap14(16 × (burst_last mod 1024) − sch) >>> 4))
+
+taken with the values that its split test read, and its address moved likewise (at most 4
+samples). E is timed on the time base before the switch. j moves it by the burst's move since the
+last usable burst and by the refinement that burst takes against ``sch``, so T lies on the
+refined time base after the switch, to the nearest whole subcarrier cycle (8 samples). The burst
+gives the switch only modulo 8 samples, so after a switch of 4 samples or more T can lie 8
+samples from the edge's place on the new time base, with the same subcarrier phase. Every change of an integer part that moves an address is
 taken as a 16-bit signed difference. ``sch``, ``sch_valid`` and the levels survive a restart,
 and only a datapath reset clears them. Without a usable burst, T = E. A reference with a burst thus
 takes the burst's precision, while its mean stays on the sync edge.
@@ -237,11 +246,11 @@ predicted time T̂.
      -
    * - SECOND
      - around T̂
-     - issue T, move to LOCKED with T̂ = A + P
+     - issue T, move to LOCKED with T̂ = T + P
      - move to SEARCH and issue a restart
    * - LOCKED
      - around T̂
-     - issue T, predicted count 0, T̂ = A + P
+     - issue T, predicted count 0, T̂ = T + P
      - count + 1; at 4 move to SEARCH and issue a restart, else issue T̂ marked predicted
        and set T̂ = 2T̂ − T_prev
 
@@ -249,28 +258,15 @@ The window test uses E, before burst refinement. Every measured reference clears
 predicted count. The window has passed when no candidate or measurement is in progress and
 wrap24(256 × index − T̂) > 256 × WINDOW for the current sample.
 
-T̂ is extended from an anchor T_prev, with its address, and a flag ``after_split``. A measured
-reference R anchors at A and steps by P:
-
-* A = R + wrap11(b − burst_last − 1024 × burst_half) + (wrap14(16 × (burst_last mod 1024) − sch)
-  >>> 4) if R is split, with the values that its split test read, else A = R;
-* P = T̂ − T_prev if ``after_split`` holds, else R − T_prev;
-* then T̂ = A + P (in SEARCH, T̂ = A + 256 × 1820), T_prev = A, and ``after_split`` = 1 exactly
-  when R is split.
-
-A predicted reference R = T̂ sets T̂ = 2R − T_prev and then T_prev = R, and leaves
-``after_split`` alone. A restart clears ``after_split``. Without a split, T_prev is thus the last
-reference issued and T̂ = 2T − T_prev. A split reference's T = E is timed on the time base before
-the switch and its burst on the one after. A moves the edge by the burst's move since the last
-usable burst and by the refinement that burst takes against ``sch``, so it lies on the refined
-new time base to the nearest whole subcarrier cycle (8 samples). A
-switch of 4 samples or more cannot always be placed from the burst alone: A can then lie 8 samples
-from the edge's place on the new time base, with the same subcarrier phase. P stays the period measured
-before the switch until a measured reference follows the split one. A predicted reference issued
-while ``after_split`` holds is marked split, because its time is known only to whole subcarrier
-cycles (see "Profile"). A predicted reference's address is the anchor's address plus
-floor(T̂ / 256) − floor(T_prev / 256), modulo 3,072, and the anchor's address is R's address moved
-by the change of the integer part from R to A. The half-line pulses of the vertical
+T_prev is the previous reference issued. A measured reference R sets T̂ = R + P, with
+P = T̂ − T_prev if R is split or the flag ``after_split`` holds, else P = R − T_prev, and then
+``after_split`` = 1 exactly when R is split. A predicted reference leaves ``after_split`` alone,
+and a restart clears it. An interval that ends at a split reference spans the switch, so the
+period from before the switch is kept until a measured reference follows the split one. In
+SECOND, T̂ − T_prev is the nominal period. A predicted reference issued while ``after_split``
+holds is marked split, because its time is known only to whole subcarrier cycles (see
+"Profile"). A predicted reference's address is the previous reference's address plus
+floor(T̂ / 256) − floor(T_prev / 256), modulo 3,072. The half-line pulses of the vertical
 interval fall 910 samples from the window's centre, outside any window up to 909 samples wide,
 while the equalizing and broad pulses at whole-line spacing are accepted. A start on a half-line
 pulse loses lock once the vertical interval ends and restarts within four lines.
@@ -291,21 +287,21 @@ line n = m − 1 is defined by T(n−1), T(n) and T(n+1):
 
 K1 = 604,127,268, K2 = 663,876, K3 = 1,327,752 and K4 = 1,208,254,536 are 2^40 divided by
 1,820, 2 × 910², 910² and 910, rounded. V0 and A are in 2^−32 sample per output sample. L, the
-interval of the last quadratic line, starts as T(1) − T(0). The choice of I_sel takes the slope
-from the side of the jump that matches the line period before it, so both lines flagged by a
-head switch keep their hue. An interval that ends at a split T(n), or starts there, spans the
-switch, and no line takes it: the two lines that meet at T(n) take L, and the line after them
-takes I_own, whose ends lie on the new time base, or L if T(n+1) is split too.
+interval of the last quadratic line, starts as T(1) − T(0), or as T(2) − T(1) if T(1) is split.
+The choice of I_sel takes the slope from the side of the jump that matches the line period before
+it, so both lines flagged by a head switch keep their hue. An interval that ends at a split T(n)
+spans the switch, and one that starts there is known only to a whole subcarrier cycle, so no line
+takes either. The two lines that meet at T(n) take L, and the line after them takes I_own, or L
+if T(n+1) is split too.
 
 Every line starts at S(n) = T(n), with address(S(n)) = address(T(n)), except a line whose T(n)
-is split. Its burst and picture lie on the time base after the switch and its edge on the one
-before, so it starts one line period before the next edge: S(n) = T(n+1) − L, with the address
-of T(n+1) moved by the change of the integer part. The line before it, whose T(n+1) is split,
-runs from its own T(n) with slope L, so the split edge does not bend it. A predicted reference
-marked split, whose time is known only to whole subcarrier cycles, is placed the same way, from
-the next reference. So when the edge after a switch of 4 samples or more is predicted, the switch line
-alone can be placed 8 samples (one subcarrier cycle) from its picture's place, with its hue kept.
-A measured edge places every line.
+is split. Its T(n) is known only to a whole subcarrier cycle, so it starts one line period before
+the next edge: S(n) = T(n+1) − L, with the address of T(n+1) moved by the change of the integer
+part. The line before it, whose T(n+1) is split, runs from its own T(n) with slope L, because its
+picture lies on the time base before the switch. A predicted reference marked split is placed the
+same way, from the next reference. So when the edge after a switch of 4 samples or more is
+predicted, the switch line alone can be placed 8 samples (one subcarrier cycle) from its picture's
+place, with its hue kept. A measured edge places every line.
 
 A quadratic line's position for output sample k is
 T(n) + k × (T(n+1) − T(n−1)) / 1820 + k² × D2 / (2 × 910²), which passes through T(n) at k = 0
@@ -641,9 +637,10 @@ plus two, 4 words at six taps and 5 at eight and ten. Each change came with a te
 the frozen RTL. The outline, the pins, the SRAMs, the clocks and the modes stay as frozen, and the
 chip is laid out again from synthesis.
 
-Release 1.2 opens the freeze for one more failing test (design review, row F5). After a split
-reference the next edge is predicted from an anchor on the new time base, and the line after a
-split reference takes I_own ("Acceptance window and acquisition", "Profile"). The test failed on
+Release 1.2 opens the freeze for one more failing test (design review, row F5). A split
+reference now lies on the new time base, the next edge is predicted from it with the period from
+before the switch, and the line after a split reference takes I_own ("Burst refinement",
+"Acceptance window and acquisition", "Profile"). The test failed on
 release 1.1's RTL, and the chip is again laid out from synthesis on the frozen outline, pins,
 SRAMs and clocks.
 

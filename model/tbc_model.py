@@ -167,18 +167,19 @@ class Measurement:
         self.predicted_count = 0
         self.expected = 0
         self.expected_unwrapped = 0
-        self.anchor = None
+        self.previous = None
         self.after_split = False
         self.candidate = None
         self.last_sample = None
         self.levels = []
 
     def issue(self, reference, events):
+        self.previous = reference
         events.append(("ref", reference))
 
     def restart(self, i, events):
         self.state = SEARCH
-        self.anchor = None
+        self.previous = None
         self.after_split = False
         self.burst_last_valid = False
         events.append(("restart", i))
@@ -214,9 +215,10 @@ class Measurement:
             moved = wrap(distance - self.burst_last - 1024 * self.burst_half, 11)
             split = self.burst_last_valid and abs(moved) > SPLIT_LIMIT
 
-            # A split edge moves by the burst's move and by the refinement of the last usable burst
+            # Move a split edge onto the new time base by the burst's move and the refinement of the
+            # last usable burst
             if split:
-                jump = moved + (wrap(16 * (self.burst_last % 1024) - self.sch, 14) >> 4)
+                jump = wrap(moved + (wrap(16 * (self.burst_last % 1024) - self.sch, 14) >> 4), 11)
             self.burst_last = distance
             self.burst_half = 1
             self.burst_last_valid = not split
@@ -229,45 +231,40 @@ class Measurement:
             else:
                 error = wrap(16 * offset - self.sch, 14)
                 self.sch = (self.sch + (error >> 4)) % 16384
-            time = (edge + (error >> 4)) % TIME_MODULUS
-            unwrapped = candidate.edge_unwrapped + (error >> 4)
+            shift = jump if split else error >> 4
+            time = (edge + shift) % TIME_MODULUS
+            unwrapped = candidate.edge_unwrapped + shift
             addr = (candidate.addr + wrap((time >> 8) - (edge >> 8), 16)) % STORE
         else:
             self.burst_half ^= 1
 
-        self.finished = (time, addr, unwrapped, edge, phase, error, split, jump)
+        self.finished = (time, addr, unwrapped, edge, phase, error, split)
 
     def conclude(self, i, events):
         # Issue the reference at the end of the hold-off
-        time, addr, unwrapped, edge, phase, error, split, jump = self.finished
+        time, addr, unwrapped, edge, phase, error, split = self.finished
         reference = Reference(time, addr, False, unwrapped, i)
         reference.edge = edge
         reference.phase = phase
         reference.sch_error = error
         reference.split = split
 
-        # Anchor the prediction on the time base after a head switch, to the nearest subcarrier cycle
-        anchor_time = (time + jump) % TIME_MODULUS
-        anchor_addr = (addr + wrap((anchor_time >> 8) - (time >> 8), 16)) % STORE
-        anchor = Reference(anchor_time, anchor_addr, False, unwrapped + jump, i)
-
-        # Advance the acquisition state, stepping by the period before a switch until a measured
-        # reference follows it
+        # Advance the acquisition state, stepping by the period from before a switch until a
+        # measured reference follows it
         if self.state == SEARCH:
             self.state = SECOND
             step, step_unwrapped = 256 * LINE, 256 * LINE
         else:
             self.state = LOCKED
             self.predicted_count = 0
-            if self.after_split:
-                step = self.expected - self.anchor.time
-                step_unwrapped = self.expected_unwrapped - self.anchor.unwrapped
+            if split or self.after_split:
+                step = self.expected - self.previous.time
+                step_unwrapped = self.expected_unwrapped - self.previous.unwrapped
             else:
-                step = time - self.anchor.time
-                step_unwrapped = unwrapped - self.anchor.unwrapped
-        self.expected = (anchor_time + step) % TIME_MODULUS
-        self.expected_unwrapped = anchor.unwrapped + step_unwrapped
-        self.anchor = anchor
+                step = time - self.previous.time
+                step_unwrapped = unwrapped - self.previous.unwrapped
+        self.expected = (time + step) % TIME_MODULUS
+        self.expected_unwrapped = unwrapped + step_unwrapped
         self.after_split = split
         self.issue(reference, events)
 
@@ -280,16 +277,15 @@ class Measurement:
             self.restart(i, events)
             return
         self.burst_half ^= 1
-        anchor = self.anchor
-        addr = (anchor.addr + wrap((self.expected >> 8) - (anchor.time >> 8), 16)) % STORE
+        previous = self.previous
+        addr = (previous.addr + wrap((self.expected >> 8) - (previous.time >> 8), 16)) % STORE
         reference = Reference(self.expected, addr, True, self.expected_unwrapped, i)
 
         # After a split, the predicted time is known only to whole subcarrier cycles, so its line
         # is placed from the next reference
         reference.split = self.after_split
-        self.expected = (2 * self.expected - anchor.time) % TIME_MODULUS
-        self.expected_unwrapped = 2 * self.expected_unwrapped - anchor.unwrapped
-        self.anchor = reference
+        self.expected = (2 * self.expected - previous.time) % TIME_MODULUS
+        self.expected_unwrapped = 2 * self.expected_unwrapped - previous.unwrapped
         self.issue(reference, events)
 
     def step(self, i, x, flag):
@@ -402,6 +398,10 @@ class Profile:
         self.references = (self.references + [reference])[-3:]
         if reference.number == 1:
             self.last_interval = wrap(self.references[1].time - self.references[0].time, 24)
+
+        # A split T(1) lies on the time base after the switch, so L is taken after it
+        if reference.number == 2 and self.references[1].split:
+            self.last_interval = wrap(self.references[2].time - self.references[1].time, 24)
         if reference.number < 2:
             return None
 

@@ -521,8 +521,6 @@ module tbc_measure (
   wire [13:0] job_sch;
   wire [23:0] job_time;
   wire [11:0] job_addr;
-  wire [23:0] job_anchor_time;
-  wire [11:0] job_anchor_addr;
   wire [23:0] job_next;
 
   always @(posedge clk or negedge rst_n) begin
@@ -577,8 +575,6 @@ module tbc_measure (
     .sch_next(job_sch),
     .ref_time(job_time),
     .ref_addr(job_addr),
-    .anchor_time(job_anchor_time),
-    .anchor_addr(job_anchor_addr),
     .next_expected(job_next)
   );
 
@@ -649,12 +645,14 @@ module tbc_measure (
           track_burst <= 11'd0;
         end else if (track_job) begin
           track_expected <= job_next;
-          track_last_time <= job_anchor_time;
-          track_last_addr <= job_anchor_addr;
-          if (job_usable) begin
+          track_last_time <= job_time;
+          track_last_addr <= job_addr;
+
+          // Leave sch alone on a split reference, whose error term holds its jump
+          if (job_usable && !job_split)
             track_sch <= job_sch;
+          if (job_usable)
             track_burst <= job_burst;
-          end
         end else begin
           track_expected <= p6_next;
           track_last_time <= p6_expected;

@@ -28,8 +28,6 @@ module tbc_measure_refine (
   output reg [13:0] sch_next,
   output reg [23:0] ref_time,
   output reg [11:0] ref_addr,
-  output reg [23:0] anchor_time,
-  output reg [11:0] anchor_addr,
   output reg [23:0] next_expected
 );
 
@@ -75,12 +73,9 @@ module tbc_measure_refine (
   reg signed [20:0] y;
   reg [15:0] z;
   reg [14:0] magnitude;
-  reg [9:0] error;
-  reg [10:0] shift_sum;
+  reg [10:0] error;
+  reg [11:0] shift_sum;
   reg [12:0] addr_sum;
-  reg [11:0] jump;
-  reg [12:0] anchor_sum;
-  reg [13:0] anchor_addr_sum;
 
   assign ready = stage == READY;
 
@@ -97,17 +92,18 @@ module tbc_measure_refine (
   wire [15:0] y_top = y[20:5];
   wire [15:0] y_size = y[20] ? 16'd0 - y_top : y_top;
 
-  // Keep only e >>> 4 of the phase error
-  wire [13:0] difference = {burst_distance[9:0], 4'd0} - sch;
-
   // Compare the burst distance with the last usable one, less the alternation over the lines since
   wire [10:0] alternation = burst_distance - burst_last - {burst_half, 10'd0};
   wire        moved = alternation[10] ? alternation < 11'd1664 : alternation > 11'd384;
   wire        split_found = usable && burst_last_valid && moved;
 
+  // Keep only e >>> 4 of the phase error, or of the last usable burst's for a split reference
+  wire [9:0]  phase_operand = split_found ? burst_last[9:0] : burst_distance[9:0];
+  wire [13:0] difference = {phase_operand, 4'd0} - sch;
+
   // Move a split edge by the burst's move and the last usable burst's refinement
-  // This anchors the next prediction on the new time base, to the nearest subcarrier cycle.
-  wire [9:0] settled = burst_last[9:0] - sch[13:4] - {9'd0, sch[3:0] != 4'd0};
+  // This puts a split reference on the new time base, to the nearest subcarrier cycle.
+  wire [10:0] jump = alternation + {difference[13], difference[13:4]};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,17 +116,12 @@ module tbc_measure_refine (
       usable <= 1'b0;
       split <= 1'b0;
       burst_distance <= 11'd0;
-      error <= 10'd0;
-      shift_sum <= 11'd0;
+      error <= 11'd0;
+      shift_sum <= 12'd0;
       sch_next <= 14'd0;
       ref_time <= 24'd0;
       addr_sum <= 13'd0;
       ref_addr <= 12'd0;
-      jump <= 12'd0;
-      anchor_sum <= 13'd0;
-      anchor_time <= 24'd0;
-      anchor_addr_sum <= 14'd0;
-      anchor_addr <= 12'd0;
       next_expected <= 24'd0;
     end else begin
       case (stage)
@@ -171,51 +162,41 @@ module tbc_measure_refine (
         end
         ERROR: begin
           split <= split_found;
-          jump <= split_found ? {alternation[10], alternation} + {{2{settled[9]}}, settled} : 12'd0;
-          error <= usable && sch_valid && !split_found ? difference[13:4] : 10'd0;
+          if (split_found)
+            error <= jump;
+          else if (usable && sch_valid)
+            error <= {difference[13], difference[13:4]};
+          else
+            error <= 11'd0;
           stage <= SHIFT;
         end
         SHIFT: begin
-          shift_sum <= {3'd0, edge_fraction} + {error[9], error};
-          anchor_sum <= {5'd0, edge_fraction} + {{3{error[9]}}, error} + {jump[11], jump};
-          sch_next <= sch_valid ? sch + {{4{error[9]}}, error} : {burst_distance[9:0], 4'd0};
+          shift_sum <= {4'd0, edge_fraction} + {error[10], error};
+          sch_next <= sch_valid ? sch + {{4{error[9]}}, error[9:0]} : {burst_distance[9:0], 4'd0};
           stage <= TIME;
         end
-        // Add e >>> 4 to E
+        // Add e >>> 4, or the jump of a split reference, to E
         // The recorded index and address are those of the candidate's first sample, one past ip and ap.
         TIME: begin
-          ref_time <= {edge_index + {{13{shift_sum[10]}}, shift_sum[10:8]} - 16'd1, shift_sum[7:0]};
-          addr_sum <= {1'b0, edge_addr} + {{10{shift_sum[10]}}, shift_sum[10:8]} - 13'd1;
-          anchor_time <= {edge_index + {{11{anchor_sum[12]}}, anchor_sum[12:8]} - 16'd1, anchor_sum[7:0]};
-          anchor_addr_sum <= {2'd0, edge_addr} + {{9{anchor_sum[12]}}, anchor_sum[12:8]} - 14'd1;
+          ref_time <= {edge_index + {{12{shift_sum[11]}}, shift_sum[11:8]} - 16'd1, shift_sum[7:0]};
+          addr_sum <= {1'b0, edge_addr} + {{9{shift_sum[11]}}, shift_sum[11:8]} - 13'd1;
           stage <= STEP;
         end
         STEP: begin
           if (addr_sum[12])
             ref_addr <= addr_sum[11:0] + 12'd3072;
           else if (addr_sum[11:10] == 2'd3)
-            ref_addr <= 12'd0;
+            ref_addr <= {2'd0, addr_sum[9:0]};
           else
             ref_addr <= addr_sum[11:0];
-          if (anchor_addr_sum[13])
-            anchor_addr <= anchor_addr_sum[11:0] + 12'd3072;
-          else if (anchor_addr_sum >= 14'd3072)
-            anchor_addr <= anchor_addr_sum[11:0] - 12'd3072;
-          else
-            anchor_addr <= anchor_addr_sum[11:0];
 
           // Hold the step to the next line here until the sum is formed
-          // After a split, keep the period from before the switch until a measured edge follows.
-          if (searching)
-            next_expected <= LINE_STEP;
-          else if (after_split)
-            next_expected <= expected - last_time;
-          else
-            next_expected <= ref_time - last_time;
+          // Across a split, keep the period from before the switch until a measured edge follows.
+          next_expected <= searching ? LINE_STEP : (split || after_split ? expected : ref_time) - last_time;
           stage <= NEXT;
         end
         NEXT: begin
-          next_expected <= anchor_time + next_expected;
+          next_expected <= ref_time + next_expected;
           stage <= READY;
         end
         READY: begin

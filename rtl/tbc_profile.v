@@ -282,7 +282,7 @@ module tbc_profile #(
       wire       engine_here = (channel == c);
       wire       computing = (state != IDLE) & engine_here;
       wire       write_pick = start_line & (pick == c);
-      wire       line_ready = arrival & (count_base == 2'd2);
+      wire       line_ready = arrival & count_base[1];
       wire       write_interval = write_decide & engine_here & ~line_is_linear;
 
       reg [1:0]  ref_count;
@@ -314,8 +314,8 @@ module tbc_profile #(
             line_count <= 10'd0;
           end
           if (arrival) begin
-            ref_count <= (count_base == 2'd2) ? 2'd2 : count_base + 2'd1;
-            if (count_base == 2'd2)
+            ref_count <= (count_base == 2'd3) ? 2'd3 : count_base + 2'd1;
+            if (count_base[1])
               line_count <= line_count + 10'd1;
           end
 
@@ -363,7 +363,8 @@ module tbc_profile #(
       end
 
       // Keep L, first T(1) - T(0), then I_own of each quadratic line
-      wire interval_start = arrival & (count_base == 2'd1);
+      // Take L from T(2) - T(1) instead when T(1) is split, because T(1) then lies on the new time base
+      wire interval_start = arrival & ((count_base == 2'd1) | ((count_base == 2'd2) & split_new));
       wire interval_clk;
 
       tbc_clock_gate u_interval_gate (

@@ -57,9 +57,8 @@ def burst_offset(burst_i, burst_q, fraction):
 
 
 def finish(ch, burst_min, out):
-    error = 0
+    shift = 0
     split = False
-    moved = 0
     usable = ch.burst_clean and abs(ch.burst_i) + abs(ch.burst_q) >= burst_min
     if usable:
         distance = burst_offset(ch.burst_i, ch.burst_q, ch.edge_time & 255)
@@ -67,7 +66,7 @@ def finish(ch, burst_min, out):
         moved = wrap(distance - ch.burst_last - 1024 * ch.burst_half, 11)
         split = ch.burst_last_valid and abs(moved) > 384
         if split:
-            moved += wrap(16 * (ch.burst_last % 1024) - ch.sch, 14) >> 4
+            shift = wrap(moved + (wrap(16 * (ch.burst_last % 1024) - ch.sch, 14) >> 4), 11)
         ch.burst_last = distance
         ch.burst_half = 1
         ch.burst_last_valid = not split
@@ -79,15 +78,14 @@ def finish(ch, burst_min, out):
         else:
             error = wrap(16 * offset - ch.sch, 14)
             ch.sch = (ch.sch + (error >> 4)) % 16384
+            shift = error >> 4
     else:
         ch.burst_half ^= 1
-    time = (ch.edge_time + (error >> 4)) % (1 << 24)
+
+    # Put a split edge on the refined time base after the switch
+    time = (ch.edge_time + shift) % (1 << 24)
     addr = (ch.edge_addr + wrap((time >> 8) - (ch.edge_time >> 8), 16)) % 3072
     out.append(("ref", time, addr, 0, int(split)))
-
-    # Anchor a split edge on the refined time base after the switch
-    anchor = (time + (moved if split else 0)) % (1 << 24)
-    anchor_addr = (addr + wrap((anchor >> 8) - (time >> 8), 16)) % 3072
 
     # Keep the period from before a switch until a measured edge follows it
     if ch.state == "SEARCH":
@@ -95,11 +93,11 @@ def finish(ch, burst_min, out):
         step = 256 * LINE
     else:
         ch.state = "LOCKED"
-        step = ch.expected - ch.prev_time if ch.after_split else time - ch.prev_time
-    ch.expected = (anchor + step) % (1 << 24)
+        step = ch.expected - ch.prev_time if split or ch.after_split else time - ch.prev_time
+    ch.expected = (time + step) % (1 << 24)
     ch.misses = 0
-    ch.prev_time = anchor
-    ch.prev_addr = anchor_addr
+    ch.prev_time = time
+    ch.prev_addr = addr
     ch.after_split = split
 
 
