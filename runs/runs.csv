@@ -66,3 +66,8 @@ ci_final6,0ef5f62,.ci/run on a clean clone under env -i with an empty HOME,,,,,,
 ci_final7,762e6f1,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 613 s"
 bench_old32,762e6f1 RTL (release 1.1) with d826a38's vectors and testbench,signoff --only bench,,,,,,,"FAIL as expected on switch_burst at channel 0 line 32 (source line 71, first switch with a predicted edge after it); see runs/release_12_repairs.rst"
 bench_32,d826a38 working tree,make bench (lock design bench),,,,,,,"PASS 17 of 17, runs 48 s; see runs/release_12_repairs.rst"
+ci_32,d826a38,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"7 passed, 1 failed: check-floorplan utilization 56.19% at placement (cells 950847 um2) against 50 to 56%; bench 17 of 17, mutants and coverage pass; see runs/release_12_repairs.rst"
+fp_anchor,d826a38 with the anchor computed without registers (working tree),make check-floorplan at 10 threads,,,,,,,"FAIL utilization 56.02% (cells 944323 um2); see runs/release_12_repairs.rst"
+fp_32,31b887b working tree,make check-floorplan at 6 threads in a copy without build/,,,,,,,"PASS utilization 55.91% (cells 939812 um2), 54.00% at the floorplan"
+bench_old32b,762e6f1 RTL (release 1.1) with 31b887b's vectors and testbench,signoff --only bench,,,,,,,"FAIL as expected on switch_burst at channel 0 line 32 (source line 71)"
+bench_32b,31b887b working tree,make bench (lock design bench),,,,,,,"PASS 17 of 17, runs 42 s"
