@@ -367,7 +367,7 @@ column.
        split is linear and takes I_own (plan, "Burst refinement", "Acceptance window and
        acquisition" and "Profile").
      - Bench run ``switch_burst``, extended with eight switches whose first or second line
-       after has its sync edge flagged: every judged line within 1.0 degree in the model's
+       after has its sync edge flagged: every judged line within 0.4 degree in the model's
        check, and the switch line of a switch of 4 samples or more with a predicted next edge
        one subcarrier cycle from its place, as the plan allows. The model before the repair
        fails it on 21 lines, up to 151 degrees. It fails on release 1.1's RTL and passes on
