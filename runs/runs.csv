@@ -71,3 +71,4 @@ fp_anchor,d826a38 with the anchor computed without registers (working tree),make
 fp_32,31b887b working tree,make check-floorplan at 6 threads in a copy without build/,,,,,,,"PASS utilization 55.91% (cells 939812 um2), 54.00% at the floorplan"
 bench_old32b,762e6f1 RTL (release 1.1) with 31b887b's vectors and testbench,signoff --only bench,,,,,,,"FAIL as expected on switch_burst at channel 0 line 32 (source line 71)"
 bench_32b,31b887b working tree,make bench (lock design bench),,,,,,,"PASS 17 of 17, runs 42 s"
+ci_32b,31b887b,.ci/run on a clean clone under env -i with an empty HOME (beside release_12),,,,,,,"8 passed, 0 failed, 558 s; floorplan check 55.91% (cells 939812 um2); bench 17 of 17, mutants with survivors 22, 28, 29 and control 99 as before, coverage 3 of 3"
