@@ -682,8 +682,8 @@ The trees are therefore built of ``sg13g2_buf_4`` at the leaves (8 flops, about 
 ``sg13g2_buf_2`` put clk_core's insertion over the 3.5 ns limit, a ``buf_4`` trunk reached
 3.45 ns, and repeaters 300 um apart left a spread of 0.76 ns that the balancing could not close
 (runs, "Power attempts"). The balancing removes the delay cells that a later round leaves driving
-nothing. In release 1.1 the clock network takes 15.78 mW of the chip's 66.89 mW (run
-release_11).
+nothing. In release 1.2 the clock network takes 15.40 mW of the chip's 66.34 mW (run
+release_12).
 
 Implementation as built
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,15 +733,15 @@ inputs changes.
   squares outside the placed cells by a denser pattern, and replaces its Metal2 to Metal5 squares
   outside the SRAMs and pads by shapes fitted between the routed wires.
 
-On the release build of release 1.1 (run release_11; runs, "Release 1.1 run") placement held
-51,236 cells at 55.85%, and the clock trees, repair, the ECO stages and the antenna diodes brought
-the chip to 55,948 cells and 1,048,041 um² of standard cells, 58.73% of the core with the SRAMs.
-Its 1,365 hold cells take 2.13% of the standard-cell area. On the routed parasitics at the slow
-corner the trees reach their sinks 1.971 to 2.414 ns (clk_core), 1.841 to 2.320 ns (clk_adc) and
-1.049 to 1.062 ns (cfg_clk) after the pads. The tree stage split the cfg_clk root buffer's 16
-loads, and those of the four dropout hold clocks, into 2 groups of 8. The ECO stage delayed 49
-endpoints for hold in the functional mode and 8 in the shift mode, and stage ``late`` delayed 2
-more in each.
+On the release build of release 1.2 (run release_12; runs, "Release 1.2 run") placement held
+51,382 cells at 55.91%, and the clock trees, repair, the ECO stages and the antenna diodes brought
+the chip to 56,118 cells and 1,050,490 um² of standard cells, 58.80% of the core with the SRAMs.
+Its 1,411 hold cells take 2.20% of the standard-cell area. On the routed parasitics at the slow
+corner the trees reach their sinks 2.024 to 2.396 ns (clk_core), 1.874 to 2.327 ns (clk_adc) and
+1.111 to 1.123 ns (cfg_clk) after the pads. The tree stage split the cfg_clk root buffer's 16
+loads, and those of the four dropout hold clocks, into 2 groups of 8. The ECO stage delayed 25
+endpoints for hold in the functional mode and 16 in the shift mode, and stage ``late`` delayed 3
+and 1 more.
 
 SRAM constant pins
 ~~~~~~~~~~~~~~~~~~
@@ -819,10 +819,10 @@ up to 0.52 ns. Every register therefore leaves reset at the same ``clk_core`` ed
 rises at least 8.5 − t ns before that edge at the pins, where t is the earliest clock arrival at a
 register in test mode. No run records t. The rule rests on the sign-off arrival of the ``cfg_clk``
 registers, the earliest sinks of any tree, which the test clock mux puts on the ``clk_core`` pin:
-1.094 ns at the slow corner (see "Implementation as built"), assuming that the ``clk_core`` pad
-reaches the mux no sooner than the ``cfg_clk`` pad does. That gives 8.5 − 1.094 = 7.41 ns, and the
-interface asks for 7.5 ns. After the edge, the latest arrival (2.790 ns on clk_core, 2.677 ns on
-clk_adc) and a removal time of at most 0.03 ns lie inside the 5 ns in which ``rst_n`` must not rise,
+1.111 ns at the slow corner (see "Implementation as built"), assuming that the ``clk_core`` pad
+reaches the mux no sooner than the ``cfg_clk`` pad does. That gives 8.5 − 1.111 = 7.39 ns, which
+lies inside the 7.5 ns that the interface asks for. After the edge, the latest arrival (2.396 ns on
+clk_core, 2.327 ns on clk_adc) and a removal time of at most 0.03 ns lie inside the 5 ns in which ``rst_n`` must not rise,
 which is why the removal check can be dropped.
 
 Verification

@@ -27,13 +27,26 @@ highest ratio (89.8% of the limit at routing, the ECO stage and stage late), and
 are placed at their pins (doc/plan.rst, "SRAM constant pins" and "Antenna margin"). `signoff run
 --release` on the same build (run release_101r) ends `SIGNOFF PASS amudarya: 29 passed`.
 
-**Release 1.1 is the build of commit 105c918, and the chip is signed off at it:** one `make
+**Release 1.1 is the build of commit 105c918:** one `make
 signoff` from a fresh clone with `build/` empty (run release_11, runs/release_11.rst, 2 h 21 min)
 ends `SIGNOFF PASS amudarya: 28 passed`, every project script passes, the strict antenna check of
 the GDS finds no marker, and the target exits 0. `signoff run --release` on the same build (run
 release_11r, 31 min) ends `SIGNOFF PASS amudarya: 29 passed`. At commit 105c918 `signoff/pending`
 held only two of the project's own rows (tree skew and antenna margin), which the command does not
 count; the run's scripts meet both, and the list is empty from the commit that records the run.
+
+**Release 1.2 is the build of commit 31b887b, and the chip is signed off at it:** one `make
+signoff` from a fresh clone with `build/` empty (run release_12, runs/release_12.rst, 2 h 9 min)
+ends `SIGNOFF PASS amudarya: 28 passed`, every project script passes, the strict antenna check of
+the GDS finds no marker, and the target exits 0. `signoff run --release` on the same build (run
+release_12r, 31 min) ends `SIGNOFF PASS amudarya: 29 passed`, and `signoff/pending` is empty.
+Release 1.2 repairs one more failing case (doc/design_review.rst, row F5): a head switch between
+a sync edge and its burst followed by a predicted reference in the next two lines. A split
+reference now lies on the new time base to the nearest subcarrier cycle, the next edge is
+predicted from it with the period from before the switch, and the line after it takes I_own
+(doc/plan.rst, "Burst refinement", "Acceptance window and acquisition" and "Profile"). Bench run
+`switch_burst` gains eight such switches and fails on release 1.1's RTL
+(runs/release_12_repairs.rst).
 
 Release 1.1 takes two changes of the frozen RTL (doc/plan.rst, "RTL freeze"). The first is for
 power: clock gates on the 32 output FIFO entries and on the measurement unit's per-line registers, and trees of
@@ -68,6 +81,7 @@ degrees while the SCH average settles).
 | 1.0 | f75c5d7 (sign-off step at dc3d0ba) | release_2, repeated as release_3 at 2346353 | SIGNOFF PASS, 28 passed; `--release` 29 passed | 18 markers on four gates (release_3), fails |
 | 1.0.1 | eb7186e | release_101, `--release` as release_101r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
 | 1.1 | 105c918 | release_11, `--release` as release_11r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
+| 1.2 | 31b887b | release_12, `--release` as release_12r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
 
 Each release is rebuilt with `git checkout <commit>` and `make signoff` with `build/` empty.
 No ECO script or patch is tied to one layout: the ECO stage and stage `late` repair whatever the
@@ -83,35 +97,35 @@ steps run at 6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.48739 | release_11, bench run workload |
+| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.48739 | release_12, bench run workload |
 | Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 0a5b857 (ci_27) |
 | Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 0a5b857 (ci_27) |
-| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 42,102 logic cells and 54,400 in all synthesized; 55,948 placed after the ECO stages | release_11 |
-| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_11 |
-| Utilization | 53% at the floorplan | 53.97% at the floorplan, 58.73% after the ECO stages | floorplan report, release_11 |
-| Setup, every mode and corner, extracted, 5% OCV | met | +0.257 ns (functional mode, slow corner) | release_11 |
-| Hold, every mode and corner | met | +0.018 ns (shift mode, fast corner) | release_11 |
-| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_11 |
-| Port-register skew | 3% of the period | clk_adc 0.416 ns against 1.048 | release_11 |
-| Slew, capacitance and fanout | Liberty limits | none over | release_11 |
-| Insertion delay from each clock pad | at most 3.5 ns | 2.414 (clk_core), 2.320 (clk_adc), 1.062 ns (cfg_clk) | `make check-tree` in release_11 |
-| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.443 ns clk_core, 0.479 ns clk_adc, 0.013 ns cfg_clk | `make check-tree` in release_11 |
-| Hold buffers | under 10% of standard-cell area | 2.13% | `make check-tree` in release_11 |
-| Static IR drop | 3% per rail, fed from the pads | VDD 0.75%, VSS 0.75% | release_11 |
-| DC electromigration | technology LEF limits | worst 59.5% (VSS TopVia1) | `make check-em` in release_11 |
-| Scan shift | every chain | chains of 4,467 and 4,467 cycles shift exactly | `make check-scan-shift` in release_11 |
-| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_11 |
-| Antenna | no violation | none; every net at most 88.5% of its limit | release_11 |
-| Antenna, strict deck on the GDS, pad inputs included | no marker | none (release 1.0: 18 markers on 4 gates, release_3) | release_11, `make check-antenna` |
-| Routing | no short, signals on Metal1 to Metal5 | passes | release_11 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_11 |
-| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_11 |
-| LVS | match | matches | release_11 |
-| Power | at most 70.0 mW for release 1.1 | 66.89 mW (functional mode, typical corner, workload activity); 91.04 in release 1.0.1 | release_11 |
+| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 42,225 logic cells and 54,490 in all synthesized; 56,118 placed after the ECO stages | release_12 |
+| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_12 |
+| Utilization | 53% at the floorplan | 54.00% at the floorplan, 58.80% after the ECO stages | floorplan report, release_12 |
+| Setup, every mode and corner, extracted, 5% OCV | met | +0.181 ns (functional mode, slow corner) | release_12 |
+| Hold, every mode and corner | met | +0.025 ns (functional mode, fast corner) | release_12 |
+| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_12 |
+| Port-register skew | 3% of the period | clk_adc 0.390 ns against 1.048 | release_12 |
+| Slew, capacitance and fanout | Liberty limits | none over | release_12 |
+| Insertion delay from each clock pad | at most 3.5 ns | 2.396 (clk_core), 2.327 (clk_adc), 1.123 ns (cfg_clk) | `make check-tree` in release_12 |
+| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.372 ns clk_core, 0.453 ns clk_adc, 0.012 ns cfg_clk | `make check-tree` in release_12 |
+| Hold buffers | under 10% of standard-cell area | 2.20% | `make check-tree` in release_12 |
+| Static IR drop | 3% per rail, fed from the pads | 0.76% at worst (9.1 mV) | release_12 |
+| DC electromigration | technology LEF limits | worst 58.9% (VSS TopVia1) | `make check-em` in release_12 |
+| Scan shift | every chain | chains of 4,472 and 4,473 cycles shift exactly | `make check-scan-shift` in release_12 |
+| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_12 |
+| Antenna | no violation | none; every net at most 89.6% of its limit | release_12 |
+| Antenna, strict deck on the GDS, pad inputs included | no marker | none (release 1.0: 18 markers on 4 gates, release_3) | release_12, `make check-antenna` |
+| Routing | no short, signals on Metal1 to Metal5 | passes | release_12 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_12 |
+| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_12 |
+| LVS | match | matches | release_12 |
+| Power | at most 70.0 mW from release 1.1 on | 66.34 mW (functional mode, typical corner, workload activity); 91.04 in release 1.0.1 | release_12 |
 
-Rows naming release_11 come from the flow, testbench and layout of commit 105c918, built from a
-fresh clone in one `make signoff`. doc/integration.rst quotes release_11's power breakdown and
-drop. The picture is the database of stage `late` of release_11 (drawn with flow/image.tcl, as
+Rows naming release_12 come from the flow, testbench and layout of commit 31b887b, built from a
+fresh clone in one `make signoff`. doc/integration.rst quotes release_12's power breakdown and
+drop. The picture is the database of stage `late` of release_12 (drawn with flow/image.tcl, as
 `make layout-picture` does). CI takes 10 to 30 minutes on these machines (559 s at commit
 f75c5d7 on the earlier one; 1,515 s at commit eb7186e on this one, beside the release_101 run).
 
