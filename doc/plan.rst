@@ -222,9 +222,10 @@ samples). E is timed on the time base before the switch. j moves it by the burst
 last usable burst and by the refinement that burst takes against ``sch``, so T lies on the
 refined time base after the switch, to the nearest whole subcarrier cycle (8 samples). The burst
 gives the switch only modulo 8 samples, so after a switch of 4 samples or more T can lie 8
-samples from the edge's place on the new time base, with the same subcarrier phase. Every change of an integer part that moves an address is
-taken as a 16-bit signed difference. ``sch``, ``sch_valid`` and the levels survive a restart,
-and only a datapath reset clears them. Without a usable burst, T = E. A reference with a burst thus
+samples from the edge's place on the new time base, with the same subcarrier phase.
+
+Every change of an integer part that moves an address is taken as a 16-bit signed difference.
+``sch``, ``sch_valid`` and the levels survive a restart, and only a datapath reset clears them. Without a usable burst, T = E. A reference with a burst thus
 takes the burst's precision, while its mean stays on the sync edge.
 
 Acceptance window and acquisition
