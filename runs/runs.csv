@@ -74,3 +74,5 @@ bench_32b,31b887b working tree,make bench (lock design bench),,,,,,,"PASS 17 of 
 ci_32b,31b887b,.ci/run on a clean clone under env -i with an empty HOME (beside release_12),,,,,,,"8 passed, 0 failed, 558 s; floorplan check 55.91% (cells 939812 um2); bench 17 of 17, mutants with survivors 22, 28, 29 and control 99 as before, coverage 3 of 3"
 release_12,31b887b,make signoff from a fresh clone with build/ empty (NUM_CORES=12; sign-off -j 6; strict antenna check beside it),+0.181,0,+0.025 fast,0,0,1050490,"SIGNOFF PASS amudarya: 28 passed; every project script passes (check-tree clk_core skew 0.372 ns and insertion 2.396 ns, hold cells 2.20%, check-em worst 58.9%, scan shift, reset, pinout, handoff 12 checks), strict antenna check no marker; power 66.34 mW; 2 h 9 min; see runs/release_12.rst"
 release_12r,31b887b,signoff run --release on the release_12 build (-j 12),+0.181,0,+0.025 fast,0,0,1050490,"SIGNOFF PASS: 29 passed (record 17 of 17); 31 minutes; see runs/release_12.rst"
+ci_final8,3d11130,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 476 s"
+ci_final9,90a2cf3,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 493 s"
