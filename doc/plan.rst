@@ -225,8 +225,9 @@ gives the switch only modulo 8 samples, so after a switch of 4 samples or more T
 samples from the edge's place on the new time base, with the same subcarrier phase.
 
 Every change of an integer part that moves an address is taken as a 16-bit signed difference.
-``sch``, ``sch_valid`` and the levels survive a restart, and only a datapath reset clears them. Without a usable burst, T = E. A reference with a burst thus
-takes the burst's precision, while its mean stays on the sync edge.
+``sch``, ``sch_valid`` and the levels survive a restart, and only a datapath reset clears them.
+Without a usable burst, T = E. A reference with a burst thus takes the burst's precision, while
+its mean stays on the sync edge.
 
 Acceptance window and acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,8 +824,8 @@ registers, the earliest sinks of any tree, which the test clock mux puts on the 
 1.111 ns at the slow corner (see "Implementation as built"), assuming that the ``clk_core`` pad
 reaches the mux no sooner than the ``cfg_clk`` pad does. That gives 8.5 − 1.111 = 7.39 ns, which
 lies inside the 7.5 ns that the interface asks for. After the edge, the latest arrival (2.396 ns on
-clk_core, 2.327 ns on clk_adc) and a removal time of at most 0.03 ns lie inside the 5 ns in which ``rst_n`` must not rise,
-which is why the removal check can be dropped.
+clk_core, 2.327 ns on clk_adc) and a removal time of at most 0.03 ns lie inside the 5 ns in
+which ``rst_n`` must not rise, which is why the removal check can be dropped.
 
 Verification
 ------------

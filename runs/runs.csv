@@ -76,3 +76,4 @@ release_12,31b887b,make signoff from a fresh clone with build/ empty (NUM_CORES=
 release_12r,31b887b,signoff run --release on the release_12 build (-j 12),+0.181,0,+0.025 fast,0,0,1050490,"SIGNOFF PASS: 29 passed (record 17 of 17); 31 minutes; see runs/release_12.rst"
 ci_final8,3d11130,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 476 s"
 ci_final9,90a2cf3,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 493 s"
+ci_final10,804f0b2,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 459 s; latency 9 cycles, position update one cycle"

@@ -98,8 +98,8 @@ steps run at 6.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.48739 | release_12, bench run workload |
-| Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 0a5b857 (ci_27) |
-| Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 0a5b857 (ci_27) |
+| Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 804f0b2 (ci_final10) |
+| Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 804f0b2 (ci_final10) |
 | Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 42,225 logic cells and 54,490 in all synthesized; 56,118 placed after the ECO stages | release_12 |
 | Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_12 |
 | Utilization | 53% at the floorplan | 54.00% at the floorplan, 58.80% after the ECO stages | floorplan report, release_12 |
