@@ -7,7 +7,7 @@ must show the fix holds. Rows R1 to R12 come from the first review of the archit
 S6 from a second reading of the plan and the requirements, rows C1 to C10 from a reading of the
 first routed chip and its sign-off run, rows C11 to C14 from the closure rebuild and the
 release runs, rows F1 to F3 from simulation of release 1.0.1's RTL against the requirements, and rows F4
-and F5 from the same simulation of the RTL with those repairs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
+to F6 from the same simulation of the RTL with those repairs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
 test or run that covers it; the complete sign-off of the release build, run release_2 (runs,
 "Second release run"), ends SIGNOFF PASS with every project script passing, and its figures are
 quoted where a row measures something. A row whose test has not run yet says so in the last
@@ -373,3 +373,20 @@ column.
        fails it on 21 lines, up to 151 degrees. It fails on release 1.1's RTL and passes on
        the repaired RTL. The measurement unit check has eight such switches on three channels
        and fails on release 1.1's RTL.
+   * - F6
+     - A head switch between the sync edge and the burst of the second line after a restart, so
+       that T(1) is split. L started as T(2) − T(1), which T(1) gives only to a whole subcarrier
+       cycle, and the step after T(1) was the nominal period, which is off on a tape off speed.
+       One to three lines took the wrong slope, with 3% to 43% of their chroma left.
+     - serious
+     - A split T(1) steps by E(1) − T(0), both timed before the switch. The next measured
+       reference gives the whole cycles by which it lies from that prediction, and L starts as
+       T(2) − T(1) less those cycles (plan, "Acceptance window and acquisition" and "Profile").
+     - Bench run ``switch_burst``, extended with eight switches on the second line after a
+       restart, four of 4.0 to 6.0 samples at the nominal rate and four of 2.6 to 3.4 samples on
+       a tape 0.89% slow whose first or second edge after is flagged: every judged line within
+       2.0 degrees, 0.07 sample and 1% of the chroma of the same restarts without switches in
+       the model's check. The model before the repair fails it on 13 lines, up to 158 degrees
+       and down to 17% of the chroma. It fails on release 1.2's RTL and passes on the repaired
+       RTL. The measurement unit check has such a switch on each of channels 0 to 2 and fails
+       when either part of the repair is taken out of the RTL.

@@ -265,9 +265,16 @@ P = T̂ − T_prev if R is split or the flag ``after_split`` holds, else P = R �
 ``after_split`` = 1 exactly when R is split. A predicted reference leaves ``after_split`` alone,
 and a restart clears it. An interval that ends at a split reference spans the switch, so the
 period from before the switch is kept until a measured reference follows the split one. In
-SECOND, T̂ − T_prev is the nominal period. A predicted reference issued while ``after_split``
-holds is marked split, because its time is known only to whole subcarrier cycles (see
-"Profile"). A predicted reference's address is the previous reference's address plus
+SECOND no such period is known yet, so a split R sets P = E − T_prev, where E is R's edge before
+its move j. E and T_prev = T(0) are both timed on the time base before the switch. A predicted
+reference issued while ``after_split`` holds is marked split, because its time is known only to
+whole subcarrier cycles (see "Profile").
+
+Each reference also carries a cycle count c, in whole subcarrier cycles of 2,048 units. A
+measured reference R issued while ``after_split`` holds takes
+c = wrap2(floor(((R − T̂ + 1024) mod 8192) / 2048)), with the T̂ that R replaces. So c is the
+distance from T̂ to R rounded to whole cycles and taken modulo 4 (−2 to 1). Every other reference
+has c = 0. A predicted reference's address is the previous reference's address plus
 floor(T̂ / 256) − floor(T_prev / 256), modulo 3,072. The half-line pulses of the vertical
 interval fall 910 samples from the window's centre, outside any window up to 909 samples wide,
 while the equalizing and broad pulses at whole-line spacing are accepted. A start on a half-line
@@ -289,7 +296,10 @@ line n = m − 1 is defined by T(n−1), T(n) and T(n+1):
 
 K1 = 604,127,268, K2 = 663,876, K3 = 1,327,752 and K4 = 1,208,254,536 are 2^40 divided by
 1,820, 2 × 910², 910² and 910, rounded. V0 and A are in 2^−32 sample per output sample. L, the
-interval of the last quadratic line, starts as T(1) − T(0), or as T(2) − T(1) if T(1) is split.
+interval of the last quadratic line, starts as T(1) − T(0), or as T(2) − T(1) − 2048 × c(2) if
+T(1) is split. T̂(2) is then T(1) + E(1) − T(0), and a measured T(2) lies a whole number of
+cycles from it, up to the noise of the edge. So L is the period from before the switch, whichever
+whole cycle T(1) lies off its place.
 The choice of I_sel takes the slope from the side of the jump that matches the line period before
 it, so both lines flagged by a head switch keep their hue. An interval that ends at a split T(n)
 spans the switch, and one that starts there is known only to a whole subcarrier cycle, so no line
@@ -645,6 +655,11 @@ before the switch, and the line after a split reference takes I_own ("Burst refi
 "Acceptance window and acquisition", "Profile"). The test failed on
 release 1.1's RTL, and the chip is again laid out from synthesis on the frozen outline, pins,
 SRAMs and clocks.
+
+Release 1.3 opens the freeze for one more failing test (design review, row F6). A split T(1)
+steps by E(1) − T(0), and L after it is corrected by the cycle count of T(2) ("Acceptance window
+and acquisition", "Profile"). The test failed on release 1.2's RTL, and the chip is laid out again
+from synthesis on the frozen outline, pins, SRAMs and clocks.
 
 Power
 ~~~~~

@@ -139,7 +139,7 @@ def check_switch_hue(checker, fault):
         if fault == "porch" and switches == PORCH_SWITCHES:
             own_settings.head_switch = 0xFFFF
         result = run_channel(0, samples, flags, own_settings, lone=True)
-        rows = switch_figures(video, times, result.lines, clean_times, reference.lines)
+        rows = switch_figures(video, video.head_switches, times, result.lines, clean_times, reference.lines)
         for switch in switches:
             own = [row for row in rows if row[0] == switch]
             hue = max(abs(row[3]) for row in own)

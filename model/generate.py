@@ -8,7 +8,7 @@ import sys
 
 import coefficients
 from coefficients import TAPS
-from hue import SWITCH_HUE_LIMIT, SWITCH_SHIFT_LIMIT, switch_figures
+from hue import SWITCH_HUE_LIMIT, SWITCH_SHIFT_LIMIT, restart_figures, switch_figures
 from tbc_model import LONE_BUSY, START_LIMIT, STORE, Case, expected_words, hue_errors, run_channel, write_hex
 from video import BLANK_CODE, LINE, ChannelVideo, IdleChannel, StaircaseVideo, TimedVideo
 
@@ -292,14 +292,56 @@ SWITCH_DROPOUT_SPANS = (("A", 140, 100), ("B", -20, 60))
 SWITCH_EDGE_AFTER = ((1, "first"), (2, "second"))
 SWITCH_EDGE_SPAN = (-20, 60)
 
+# Head switches on the second line after a restart as (source line, samples after the 50% point of
+# its sync edge, jump in samples)
+# The first four come at the nominal line rate and the last four on a tape 0.89% slow. The tape
+# slows down 49 lines before the first of those, because sch then settles over some 16 lines.
+RESTART_SWITCHES = ((119, 96.0, 4.0), (128, 20.0, -4.6), (137, 4.0, 5.4), (146, 140.0, -6.0),
+                    (200, 23.0, 3.0), (209, 137.0, -3.0), (218, 100.0, 2.6), (227, 12.0, -3.4))
+RESTART_SPEEDS = ((151, -0.0089),)
+
+# Go back to frame line 60 while the tape settles, so that the run never meets the vertical interval
+RESTART_SKIPS = ((170, 60),)
+RESTART_OFF_SPEED = 4
+
+# Source lines before each switch whose sync edges are flagged, so that the channel restarts and the
+# edges before and at the switch become references 0 and 1
+RESTART_LOST = (5, 4, 3, 2)
+
+# Line after each off-speed switch whose sync edge is also flagged, in turn
+RESTART_EDGE_AFTER = (1, 2)
+
+# Lines judged from the switch line on
+RESTART_JUDGED = 4
+
+# Chroma amplitude limit against the clean run
+# A line stretched by 1.4 samples end to end turns its chroma by 64 degrees along the picture and
+# loses 5% of its amplitude, while its mean hue can still hold. Lines of the clean run and of the
+# restarts without switches lie within 1.2%.
+RESTART_CHROMA_LIMIT = 0.05
+
+
+def restart_spans(video, times):
+    """Dropout spans over the sync edges around the restart switches, as (ADC cycle, length)."""
+    offset, length = SWITCH_EDGE_SPAN
+    spans = []
+    for number, (line, position, jump) in enumerate(RESTART_SWITCHES):
+        flagged = [line - before for before in RESTART_LOST]
+        if number >= RESTART_OFF_SPEED:
+            flagged.append(line + RESTART_EDGE_AFTER[number % 2])
+        for source in flagged:
+            spans.append((video.line_edge(times, source) + offset, length))
+    return spans
+
 
 def build_switch_burst():
     # After the first six switches, four lines without sync make the channel restart, and a fifth
     # one, right after the first edge found, restarts it again from SECOND, so that the next edge has
     # the same burst phase as that lone edge
-    run = Run("switch_burst", 111.0, 12)
-    video = StaircaseVideo(head_switches=SWITCH_BURST_SWITCHES, noise=0.3, seed=1200, start=1000.0,
-                           first_line=40, blank_lines=(33, 34, 35, 36, 38))
+    run = Run("switch_burst", 235.0, 12)
+    video = StaircaseVideo(head_switches=SWITCH_BURST_SWITCHES + RESTART_SWITCHES, noise=0.3, seed=1200,
+                           start=1000.0, first_line=40, skips=RESTART_SKIPS, blank_lines=(33, 34, 35, 36, 38),
+                           speed_changes=RESTART_SPEEDS)
     run.channels[0] = video
     run.make_idle(1, 2, 3, level=video.blank)
     run.registers = [(0x0003, 512)]
@@ -326,6 +368,13 @@ def build_switch_burst():
         print(f"switch_burst: jump {jump:+.0f} at {position:+.0f} in source line {line}, sync edge of source "
               f"line {after} ({which} line after) flagged at samples {edge + offset} to "
               f"{edge + offset + length - 1} (edge at {edge})")
+
+    # Flag four edges before each restart switch, and one after it on the off-speed tape
+    run.dropouts[0] += restart_spans(video, run.source_times()[0])
+    for number, (line, position, jump) in enumerate(RESTART_SWITCHES):
+        after = f" and {line + RESTART_EDGE_AFTER[number % 2]}" if number >= RESTART_OFF_SPEED else ""
+        print(f"switch_burst: jump {jump:+.1f} at {position:+.0f} in source line {line}, sync edges of source "
+              f"lines {line - RESTART_LOST[0]} to {line - RESTART_LOST[-1]}{after} flagged")
     return run
 
 
@@ -576,7 +625,8 @@ def check_switches(run, case, result):
     settings, _ = case.epoch_settings(0)
     reference = run_channel(0, samples, flags, settings, lone=True)
     try:
-        rows = switch_figures(video, video.source_times(run.length), result.lines, clean_times, reference.lines)
+        rows = switch_figures(video, SWITCH_BURST_SWITCHES, video.source_times(run.length), result.lines,
+                              clean_times, reference.lines)
     except ValueError as error:
         raise SystemExit(f"generate: {run.name}: {error}")
     failures = 0
@@ -598,6 +648,78 @@ def check_switches(run, case, result):
                         f"{SWITCH_SHIFT_LIMIT} sample")
 
 
+def check_restarts(run, result):
+    """Each flagged group restarts the channel just before the line before its switch, whose edge
+    then becomes reference 0 and the switch line's edge reference 1."""
+    for line, position, jump in RESTART_SWITCHES:
+        first, last = run.edge_cycle(0, line - 2), run.edge_cycle(0, line - 1)
+        restarts = [cycle for cycle in result.restarts if first < cycle < last]
+        check(len(restarts) == 1, f"{run.name}: restarts {restarts} between the edges of source lines {line - 2} "
+                                  f"and {line - 1}")
+        references = [reference for reference in result.references if reference.issued > restarts[0]][:2]
+        places = [(reference.unwrapped >> 8) - run.edge_cycle(0, line - 1 + number)
+                  for number, reference in enumerate(references)]
+
+        # Allow a split reference its move and one subcarrier cycle
+        good = ([reference.number for reference in references] == [0, 1]
+                and not any(reference.predicted for reference in references)
+                and all(abs(place) <= 16 for place in places))
+        check(good, f"{run.name}: references after the restart at {restarts[0]} do not start at the edges of "
+                    f"source lines {line - 1} and {line}")
+        print(f"{run.name}: restart at sample {restarts[0]}, references 0 and 1 at the edges of source lines "
+              f"{line - 1} and {line} ({places[0]:+d} and {places[1]:+d} samples), reference 1 "
+              f"{'split' if references[1].split else 'not split'}")
+
+
+def restart_good(error, shift, ratio):
+    return (abs(error) <= SWITCH_HUE_LIMIT and shift is not None and abs(shift) <= SWITCH_SHIFT_LIMIT
+            and abs(ratio - 1) <= RESTART_CHROMA_LIMIT)
+
+
+def check_restart_switches(run, case, result):
+    """Hue, picture place and chroma amplitude of the lines after each restart switch, against a run
+    of the same video with the same flagged edges and no switches."""
+    settings, _ = case.epoch_settings(0)
+    video = run.channels[0]
+    clean = copy.copy(video)
+    clean.head_switches = []
+    samples, flags, clean_times = clean.render(run.length)
+    reference = run_channel(0, samples, flags, settings, lone=True)
+    samples, flags, _ = clean.render(run.length, restart_spans(clean, clean_times))
+    control = run_channel(0, samples, flags, settings, lone=True)
+
+    # Hold the restarts alone at the nominal rate to a run without switches or dropouts
+    # After each speed change sch settles over some 16 lines, and more slowly where edges are
+    # predicted, so the off-speed lines are judged against the restarts alone only.
+    try:
+        control_rows = restart_figures(video, RESTART_SWITCHES[:RESTART_OFF_SPEED], clean_times, control.lines,
+                                       clean_times, reference.lines, RESTART_JUDGED)
+        rows = restart_figures(video, RESTART_SWITCHES, run.source_times()[0], result.lines, clean_times,
+                               control.lines, RESTART_JUDGED)
+    except ValueError as error:
+        raise SystemExit(f"generate: {run.name}: {error}")
+    bad = [row for row in control_rows if not restart_good(*row[3:6])]
+    print(f"{run.name}: {len(control_rows)} lines after the nominal-rate restarts without switches, hue within "
+          f"{max(abs(row[3]) for row in control_rows):.1f} degrees, picture within "
+          f"{max(abs(row[4]) for row in control_rows if row[4] is not None):.2f} samples, chroma within "
+          f"{max(abs(row[5] - 1) for row in control_rows):.1%} of a run without them")
+    check(not bad, f"{run.name}: {len(bad)} lines out of limit with the restarts alone")
+
+    # Judge every line after each switch
+    # No line may lie one subcarrier cycle off, because the edges after the nominal-rate switches
+    # are measured and the off-speed switches stay under 4 samples.
+    failures = 0
+    for (source, position, jump), number, line, error, shift, ratio, linear in rows:
+        good = restart_good(error, shift, ratio)
+        failures += not good
+        place = "no luma step found" if shift is None else f"{shift:+5.2f} samples"
+        print(f"{run.name}: jump {jump:+.1f} at {position:+.0f} in source line {source}, line {line} (source "
+              f"{number}) {'linear' if linear else 'quadratic'}: hue {error:+6.1f} degrees, picture {place}, "
+              f"chroma {ratio:5.3f}{'' if good else ' FAIL'}")
+    check(not failures, f"{run.name}: {failures} lines after a restart beyond {SWITCH_HUE_LIMIT:.0f} degrees, "
+                        f"{SWITCH_SHIFT_LIMIT} sample or {RESTART_CHROMA_LIMIT:.0%} of the chroma without switches")
+
+
 def final_checks(name, run, case):
     results = case.run(0)
     if case.lone:
@@ -609,6 +731,8 @@ def final_checks(name, run, case):
             check(lapped, "relock: no line is ready beyond the line store")
     if name == "switch_burst":
         check_switches(run, case, results[0])
+        check_restarts(run, results[0])
+        check_restart_switches(run, case, results[0])
     if name == "workload":
         for result in results:
             check(len(result.lines) >= 8, f"workload channel {result.channel}: fewer than 8 lines")

@@ -23,8 +23,8 @@ def step_bounds(video):
     return [edge / 2 for edge in edges]
 
 
-def picture_phase(words, video):
-    """Chroma phase of a line in degrees, over whole subcarrier cycles inside every step."""
+def picture_chroma(words, video):
+    """Chroma of a line as (real, imaginary) sums over whole subcarrier cycles inside every step."""
     values = [word & 0x3FF for word in words[1:]]
     bounds = step_bounds(video)
     real = imag = 0.0
@@ -34,7 +34,18 @@ def picture_phase(words, video):
         for k in range(first, first + 4 * cycles):
             real += values[k] * math.cos(math.pi * k / 2)
             imag += values[k] * math.sin(math.pi * k / 2)
+    return real, imag
+
+
+def picture_phase(words, video):
+    """Chroma phase of a line in degrees."""
+    real, imag = picture_chroma(words, video)
     return math.degrees(math.atan2(imag, real))
+
+
+def chroma_ratio(words, reference, video):
+    """Chroma amplitude of a line over that of a reference line."""
+    return math.hypot(*picture_chroma(words, video)) / math.hypot(*picture_chroma(reference, video))
 
 
 def step_crossings(words, video):
@@ -91,7 +102,7 @@ def alternation_error(phases, line, neighbours):
     return math.degrees(math.atan2(imag, real))
 
 
-def switch_figures(video, times, lines, clean_times, clean_lines):
+def switch_figures(video, switches, times, lines, clean_times, clean_lines):
     """Hue and picture place of the lines around every head switch of a StaircaseVideo channel.
 
     Each switch in source line s is judged on lines s - 1, s and s + 1 against lines s - 2 and
@@ -102,7 +113,7 @@ def switch_figures(video, times, lines, clean_times, clean_lines):
     ours = lines_by_source(lines, times)
     theirs = lines_by_source(clean_lines, clean_times)
     rows = []
-    for switch in video.head_switches:
+    for switch in switches:
         source = switch[0]
         needed = range(source - 2, source + 3)
         missing = [number for number in needed if number not in ours or number not in theirs]
@@ -113,4 +124,40 @@ def switch_figures(video, times, lines, clean_times, clean_lines):
             error = alternation_error(phases, number, (source - 2, source + 2))
             shift = picture_shift(ours[number].words, theirs[number].words, video)
             rows.append((switch, number, ours[number].number, error, shift, ours[number].linear))
+    return rows
+
+
+def restart_figures(video, switches, times, lines, reference_times, reference_lines, judged):
+    """Hue, picture place and chroma amplitude of the lines after each head switch of a
+    StaircaseVideo channel, each against a reference run of the same video.
+
+    Each switch in source line s is judged on lines s to s + judged - 1. A line's hue is its
+    alternation error against the reference run's lines on either side, or after it alone where
+    the reference has no line before, because its own neighbours can carry the same fault.
+    Returns (switch, source line, output line, hue error in degrees, shift in input samples or
+    None when a luma step is lost, chroma ratio, linear) rows.
+    """
+    ours = lines_by_source(lines, times)
+    theirs = lines_by_source(reference_lines, reference_times)
+    rows = []
+    for switch in switches:
+        source = switch[0]
+        needed = range(source, source + judged)
+        missing = [number for number in needed if number not in ours]
+        if missing:
+            raise ValueError(f"switch in source line {source}: no output for source lines {missing}")
+        missing = [number for number in range(source, source + judged + 1) if number not in theirs]
+        if missing:
+            raise ValueError(f"switch in source line {source}: no reference output for source lines {missing}")
+        for number in needed:
+            neighbours = [other for other in (number - 1, number + 1) if other in theirs]
+            phases = {other: picture_phase(theirs[other].words, video) for other in neighbours}
+            phases[number] = picture_phase(ours[number].words, video)
+            error = alternation_error(phases, number, neighbours)
+            try:
+                shift = picture_shift(ours[number].words, theirs[number].words, video)
+            except ValueError:
+                shift = None
+            ratio = chroma_ratio(ours[number].words, theirs[number].words, video)
+            rows.append((switch, number, ours[number].number, error, shift, ratio, ours[number].linear))
     return rows

@@ -123,6 +123,7 @@ class Reference:
         self.phase = None
         self.sch_error = None
         self.split = False
+        self.cycle = 0
 
     def __str__(self):
         kind = "predicted" if self.predicted else "measured"
@@ -238,16 +239,21 @@ class Measurement:
         else:
             self.burst_half ^= 1
 
-        self.finished = (time, addr, unwrapped, edge, phase, error, split)
+        self.finished = (time, addr, unwrapped, edge, candidate.edge_unwrapped, phase, error, split)
 
     def conclude(self, i, events):
         # Issue the reference at the end of the hold-off
-        time, addr, unwrapped, edge, phase, error, split = self.finished
+        time, addr, unwrapped, edge, edge_unwrapped, phase, error, split = self.finished
         reference = Reference(time, addr, False, unwrapped, i)
         reference.edge = edge
         reference.phase = phase
         reference.sch_error = error
         reference.split = split
+
+        # Give the whole subcarrier cycles, modulo 4 in -2 to 1, by which a measured edge after a
+        # split one lies from its expected time
+        if self.after_split:
+            reference.cycle = wrap(((time - self.expected + 1024) % 8192) >> 11, 2)
 
         # Advance the acquisition state, stepping by the period from before a switch until a
         # measured reference follows it
@@ -255,9 +261,14 @@ class Measurement:
             self.state = SECOND
             step, step_unwrapped = 256 * LINE, 256 * LINE
         else:
+            second = self.state == SECOND
             self.state = LOCKED
             self.predicted_count = 0
-            if split or self.after_split:
+            if split and second:
+                # Step a split T(1) by E - T(0), because both lie on the time base before the switch
+                step = edge - self.previous.time
+                step_unwrapped = edge_unwrapped - self.previous.unwrapped
+            elif split or self.after_split:
                 step = self.expected - self.previous.time
                 step_unwrapped = self.expected_unwrapped - self.previous.unwrapped
             else:
@@ -399,9 +410,11 @@ class Profile:
         if reference.number == 1:
             self.last_interval = wrap(self.references[1].time - self.references[0].time, 24)
 
-        # A split T(1) lies on the time base after the switch, so L is taken after it
+        # A split T(1) lies on the time base after the switch only to whole subcarrier cycles, so L is
+        # taken after it, less the cycles by which T(2) lies from T(1) + E(1) - T(0)
         if reference.number == 2 and self.references[1].split:
-            self.last_interval = wrap(self.references[2].time - self.references[1].time, 24)
+            interval = self.references[2].time - self.references[1].time - 2048 * reference.cycle
+            self.last_interval = wrap(interval, 24)
         if reference.number < 2:
             return None
 

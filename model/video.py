@@ -78,12 +78,13 @@ class ChannelVideo:
     Source time is counted in nominal 8fsc samples. Source line 0 starts at source time 0 and is
     frame line first_line. Each (source line, frame line) pair in skips continues the source at
     that frame line, which leaves out the frame lines in between. Source lines in blank_lines have
-    no sync pulse and stay at blanking.
+    no sync pulse and stay at blanking. Each (source line, rate) pair in speed_changes sets the tape
+    speed from the start of that source line on.
     """
 
     def __init__(self, pattern="bars", gain=1.0, offset=0.0, rate=0.0, start=1000.0,
                  first_line=30, skips=(), wow=(2.0, 150.0, 0.3), flutter=(0.8, 7.0, 1.1),
-                 head_switches=(), noise=1.0, seed=1, burst_cycles=9, blank_lines=()):
+                 head_switches=(), noise=1.0, seed=1, burst_cycles=9, blank_lines=(), speed_changes=()):
         self.pattern = pattern
         self.burst_length = 8.0 * burst_cycles
         self.gain = gain
@@ -98,9 +99,20 @@ class ChannelVideo:
         self.noise = noise
         self.seed = seed
 
+        # Find the ADC cycle and source time at which each new rate starts, ignoring wow and flutter
+        self.speeds = [(0.0, start, rate)]
+        for line, new_rate in sorted(speed_changes):
+            first, tau, old_rate = self.speeds[-1]
+            self.speeds.append((first + (line * LINE - tau) / (1.0 + old_rate), line * LINE, new_rate))
+
     # Time base
     def base_time(self, i):
-        tau = self.start + (1.0 + self.rate) * i
+        first, tau, rate = self.speeds[0]
+        for speed in self.speeds[1:]:
+            if speed[0] > i:
+                break
+            first, tau, rate = speed
+        tau += (1.0 + rate) * (i - first)
         for amplitude, period_lines, phase in (self.wow, self.flutter):
             if amplitude:
                 tau += amplitude * math.sin(2 * math.pi * i / (period_lines * LINE) + phase)

@@ -68,6 +68,7 @@ module tbc_core #(
   wire [11:0] ref_addr;
   wire        ref_predicted;
   wire        ref_split;
+  wire [1:0]  ref_cycle;
   wire [3:0]  restart;
   wire [3:0]  locked;
 
@@ -243,6 +244,7 @@ module tbc_core #(
     .ref_addr(ref_addr),
     .ref_predicted(ref_predicted),
     .ref_split(ref_split),
+    .ref_cycle(ref_cycle),
     .restart(restart),
     .locked(locked)
   );
@@ -294,6 +296,7 @@ module tbc_core #(
     .ref_addr(ref_addr),
     .ref_predicted(ref_predicted),
     .ref_split(ref_split),
+    .ref_cycle(ref_cycle),
     .restart(restart),
     .write_index(write_index),
     .head_switch(head_switch),

@@ -19,6 +19,7 @@ module tbc_measure (
   output reg [11:0] ref_addr,
   output reg ref_predicted,
   output reg ref_split,
+  output reg [1:0] ref_cycle,
   output reg [3:0] restart,
   output [3:0] locked
 );
@@ -564,6 +565,7 @@ module tbc_measure (
     .burst_last_valid(burst_last_valid[job_channel]),
     .burst_half(burst_half[job_channel]),
     .searching(lock_state[job_channel] == SEARCH),
+    .second(lock_state[job_channel] == SECOND),
     .after_split(after_split[job_channel]),
     .expected(expected[job_channel]),
     .last_time(last_time[job_channel]),
@@ -668,6 +670,10 @@ module tbc_measure (
     end
   endgenerate
 
+  // Count whole cycles off the expected time, modulo 4
+  wire [23:0] job_expected = expected[job_channel];
+  wire [12:0] job_offset = job_time[12:0] - job_expected[12:0] + 13'd1024;
+
   // Issue references and restarts
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -677,6 +683,7 @@ module tbc_measure (
       ref_addr <= 12'd0;
       ref_predicted <= 1'b0;
       ref_split <= 1'b0;
+      ref_cycle <= 2'd0;
       restart <= 4'd0;
     end else begin
       ref_valid <= p6_predict || job_issue;
@@ -685,6 +692,7 @@ module tbc_measure (
       ref_addr <= p6_predict ? p6_addr : job_addr;
       ref_predicted <= p6_predict;
       ref_split <= p6_predict ? after_split[p6_channel] : job_split;
+      ref_cycle <= p6_predict || !after_split[job_channel] ? 2'd0 : job_offset[12:11];
       restart <= p6_lost ? 4'd1 << p6_channel : 4'd0;
     end
   end

@@ -17,6 +17,7 @@ module tbc_measure_refine (
   input burst_last_valid,
   input burst_half,
   input searching,
+  input second,
   input after_split,
   input [23:0] expected,
   input [23:0] last_time,
@@ -191,8 +192,14 @@ module tbc_measure_refine (
             ref_addr <= addr_sum[11:0];
 
           // Hold the step to the next line here until the sum is formed
-          // Across a split, keep the period from before the switch until a measured edge follows.
-          next_expected <= searching ? LINE_STEP : (split || after_split ? expected : ref_time) - last_time;
+          // Across a split, keep the period from before the switch until a measured edge follows. A split
+          // T(1) has no such period yet, so it steps by E - T(0), whose ends both lie before the switch.
+          if (searching)
+            next_expected <= LINE_STEP;
+          else if (split && second)
+            next_expected <= {edge_index - 16'd1, edge_fraction} - last_time;
+          else
+            next_expected <= (split || after_split ? expected : ref_time) - last_time;
           stage <= NEXT;
         end
         NEXT: begin

@@ -13,6 +13,7 @@ module tbc_profile #(
   input  wire [11:0] ref_addr,
   input  wire        ref_predicted,
   input  wire        ref_split,
+  input  wire [1:0]  ref_cycle,
   input  wire [3:0]  restart,
   input  wire [63:0] write_index,
   input  wire [15:0] head_switch,
@@ -115,7 +116,9 @@ module tbc_profile #(
   wire       aborted = (state != IDLE) & (restart[channel] | arrivals[channel]);
 
   // Form L = T(1) - T(0) for the channel receiving a reference
-  wire [23:0] interval_first = ref_time - time_new_all[24*ref_channel +: 24];
+  // The cycle count is zero except on a measured edge after a split one, which moves L after a split
+  // T(1) by whole subcarrier cycles onto the period from before the switch.
+  wire [23:0] interval_first = ref_time - time_new_all[24*ref_channel +: 24] - {{11{ref_cycle[1]}}, ref_cycle, 11'd0};
 
   // Read the intervals of the channel taken
   wire [23:0] fetch_time_old = time_old_all[24*channel +: 24];
@@ -363,7 +366,7 @@ module tbc_profile #(
       end
 
       // Keep L, first T(1) - T(0), then I_own of each quadratic line
-      // Take L from T(2) - T(1) instead when T(1) is split, because T(1) then lies on the new time base
+      // Take L from T(2) instead when T(1) is split, because T(1) then lies on the new time base.
       wire interval_start = arrival & ((count_base == 2'd1) | ((count_base == 2'd2) & split_new));
       wire interval_clk;
 

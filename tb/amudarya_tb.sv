@@ -4,7 +4,7 @@ module amudarya_tb;
 
   // Set memory and line sizes
   localparam int ADC_DEPTH = 1 << 20;
-  localparam int EXPECT_DEPTH = 1 << 17;
+  localparam int EXPECT_DEPTH = 1 << 18;
   localparam int ALIGNMENTS = 6;
   localparam int META_DEPTH = 64;
   localparam int COMMAND_DEPTH = 4096;

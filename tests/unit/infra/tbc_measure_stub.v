@@ -19,6 +19,7 @@ module tbc_measure (
   output wire [11:0] ref_addr,
   output wire        ref_predicted,
   output wire        ref_split,
+  output wire [1:0]  ref_cycle,
   output wire [3:0]  restart,
   output wire [3:0]  locked
 );
@@ -32,6 +33,7 @@ module tbc_measure (
   assign ref_addr = 12'd0;
   assign ref_predicted = 1'b0;
   assign ref_split = 1'b0;
+  assign ref_cycle = 2'd0;
   assign restart = 4'd0;
   assign locked = locked_value;
 

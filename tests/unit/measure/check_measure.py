@@ -85,12 +85,17 @@ def finish(ch, burst_min, out):
     # Put a split edge on the refined time base after the switch
     time = (ch.edge_time + shift) % (1 << 24)
     addr = (ch.edge_addr + wrap((time >> 8) - (ch.edge_time >> 8), 16)) % 3072
-    out.append(("ref", time, addr, 0, int(split)))
+    cycle = wrap(((time - ch.expected + 1024) % 8192) >> 11, 2) if ch.after_split else 0
+    out.append(("ref", time, addr, 0, int(split), cycle))
 
     # Keep the period from before a switch until a measured edge follows it
+    # A split T(1) steps by E - T(0) instead, both timed before the switch.
     if ch.state == "SEARCH":
         ch.state = "SECOND"
         step = 256 * LINE
+    elif ch.state == "SECOND" and split:
+        ch.state = "LOCKED"
+        step = ch.edge_time - ch.prev_time
     else:
         ch.state = "LOCKED"
         step = ch.expected - ch.prev_time if split or ch.after_split else time - ch.prev_time
@@ -157,7 +162,7 @@ def measure(ch, x, dropout, index, addr, window, burst_min, out):
             ch.misses += 1
             ch.burst_half ^= 1
             addr = (ch.prev_addr + wrap((ch.expected >> 8) - (ch.prev_time >> 8), 16)) % 3072
-            out.append(("ref", ch.expected, addr, 1, int(ch.after_split)))
+            out.append(("ref", ch.expected, addr, 1, int(ch.after_split), 0))
             following = (2 * ch.expected - ch.prev_time) % (1 << 24)
             ch.prev_time = ch.expected
             ch.prev_addr = addr
@@ -171,13 +176,17 @@ def waveform(channel, lines, rng):
     """Sampled sync and burst of one channel, with its own scenario."""
     scenario = [
         dict(start=200.3, period=1820.0, jitter=0.0, missing=set(), half=set(),
-             dropouts={5: (600, 40), 9: (180, 10), 27: (-20, 60), 33: (-20, 60), 40: (-20, 60), 46: (-20, 60)},
-             switches={20: 3.0, 26: 3.0, 32: -5.0, 38: 6.0, 44: -4.0}),
+             dropouts={5: (600, 40), 9: (180, 10), 11: (-20, 60), 12: (-20, 60), 13: (-20, 60), 14: (-20, 60),
+                       27: (-20, 60), 33: (-20, 60), 40: (-20, 60), 46: (-20, 60)},
+             switches={16: 5.0, 20: 3.0, 26: 3.0, 32: -5.0, 38: 6.0, 44: -4.0}),
         dict(start=201.8, period=1820.37, jitter=2.5, missing=set(), half=set(),
-             dropouts={7: (-5, 15), 12: (25, 5), 24: (170, 20), 32: (-5, 15), 40: (-20, 60), 46: (-20, 60)},
-             switches={25: -4.0, 33: 5.0, 39: 6.0, 45: -3.0}),
+             dropouts={7: (-5, 15), 12: (25, 5), 15: (-20, 60), 16: (-20, 60), 17: (-20, 60), 18: (-20, 60),
+                       24: (170, 20), 32: (-5, 15), 40: (-20, 60), 46: (-20, 60)},
+             switches={20: -6.0, 25: -4.0, 33: 5.0, 39: 6.0, 45: -3.0}),
         dict(start=203.55, period=1819.71, jitter=1.0, missing={10, 11, 12, 13, 14, 15, 17},
-             half=set(), dropouts={32: (-20, 60), 39: (-20, 60)}, switches={30: 5.0, 38: -3.0}),
+             half=set(), dropouts={20: (-20, 60), 21: (-20, 60), 22: (-20, 60), 23: (-20, 60), 26: (-20, 60),
+                                   32: (-20, 60), 39: (-20, 60)},
+             switches={25: -3.0, 30: 5.0, 38: -3.0}),
         dict(start=-709.7, period=1820.0, jitter=1.5, missing={0}, half={0, 1, 2, 3, 4, 5, 6, 25, 26, 27},
              dropouts={}),
     ][channel]
@@ -187,7 +196,8 @@ def waveform(channel, lines, rng):
     # Jump the time base between a line's sync edge and its burst
     # Channel 1 jumps on lines after a dropout over the burst and after a predicted reference.
     # Channels 0 to 2 also jump one or two lines before a dropout over a sync edge, which leaves
-    # that edge predicted after the split.
+    # that edge predicted after the split, and on the second line after a restart, which makes T(1)
+    # split.
     switches = scenario.get("switches", {})
     edges = [edge + sum(jump for line, jump in switches.items() if n > line) for n, edge in enumerate(edges)]
     samples = []
@@ -265,7 +275,8 @@ def main():
         refs = [e for e in expected[channel] if e[0] == "ref"]
         print(f"check_measure: channel {channel} expects {len(refs)} references "
               f"({sum(e[3] for e in refs)} predicted, {sum(e[4] for e in refs)} split, "
-              f"{sum(e[3] & e[4] for e in refs)} both) and {len(expected[channel]) - len(refs)} restarts")
+              f"{sum(e[3] & e[4] for e in refs)} both, {sum(e[5] != 0 for e in refs)} off by whole cycles) "
+              f"and {len(expected[channel]) - len(refs)} restarts")
 
     # Simulate the RTL
     rtl = pathlib.Path(args.rtl)
@@ -295,9 +306,9 @@ def main():
     seen = [[] for _ in range(4)]
     for line in events.read_text().splitlines():
         fields = line.split()
-        if fields[0] == "ref" and len(fields) == 6:
-            channel, time, addr, predicted, split = (int(field) for field in fields[1:])
-            seen[channel].append(("ref", time, addr, predicted, split))
+        if fields[0] == "ref" and len(fields) == 7:
+            channel, time, addr, predicted, split, cycle = (int(field) for field in fields[1:])
+            seen[channel].append(("ref", time, addr, predicted, split, wrap(cycle, 2)))
         elif fields[0] == "restart" and len(fields) == 2:
             seen[int(fields[1])].append(("restart",))
         else:

@@ -21,6 +21,7 @@ module tb_measure;
   wire [11:0] ref_addr;
   wire ref_predicted;
   wire ref_split;
+  wire [1:0] ref_cycle;
   wire [3:0] restart;
   wire [3:0] locked;
 
@@ -43,6 +44,7 @@ module tb_measure;
     .ref_addr(ref_addr),
     .ref_predicted(ref_predicted),
     .ref_split(ref_split),
+    .ref_cycle(ref_cycle),
     .restart(restart),
     .locked(locked)
   );
@@ -114,7 +116,8 @@ module tb_measure;
   always @(posedge clk) begin
     if (rst_n) begin
       if (ref_valid)
-        $fdisplay(events, "ref %0d %0d %0d %0d %0d", ref_channel, ref_time, ref_addr, ref_predicted, ref_split);
+        $fdisplay(events, "ref %0d %0d %0d %0d %0d %0d", ref_channel, ref_time, ref_addr, ref_predicted, ref_split,
+                  ref_cycle);
       for (lane = 0; lane < 4; lane = lane + 1)
         if (restart[lane])
           $fdisplay(events, "restart %0d", lane);

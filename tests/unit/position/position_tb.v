@@ -41,6 +41,7 @@ module position_tb;
     .ref_addr(ref_addr),
     .ref_predicted(1'b0),
     .ref_split(1'b0),
+    .ref_cycle(2'd0),
     .restart(4'd0),
     .write_index(write_index),
     .head_switch(16'd1024),

@@ -83,6 +83,7 @@ module resampler_unit #(
     .ref_addr(ref_addr),
     .ref_predicted(ref_predicted),
     .ref_split(1'b0),
+    .ref_cycle(2'd0),
     .restart(restart),
     .write_index(write_index),
     .head_switch(head_switch),
