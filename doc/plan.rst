@@ -856,7 +856,7 @@ lines, at least 0.487) and gives the activity for power. Unit benches outside th
 measure the position-to-output latency, show the one-cycle position update, and time lines that
 have the output bus to themselves at 6, 8 and 10 taps.
 
-One weakness is known. The first burst after a datapath reset is timed against an edge sliced at
+Two weaknesses are known. The first burst after a datapath reset is timed against an edge sliced at
 the SLICE register's level, before the channel's own levels are measured, and ``sch`` starts from
 it. The average then settles over about 16 lines, during which the references drift slowly. In
 those lines a line flagged by a head switch can be up to about 9 degrees off (model, head-switch
@@ -864,3 +864,9 @@ stimulus on the first line of channel 0), and a line whose burst lies under a dr
 up to 0.24 sample from the settled time base (12.9 degrees and 0.32 sample in the model, on the
 switch_burst stimulus with a dropout over the burst of source line 3). So in the first 16 lines after a
 datapath reset a line can show a hue error of up to about 13 degrees.
+
+After an abrupt change of tape speed ``sch`` follows the new burst distance over about 16 lines
+in the same way, and T(0) then carries the lag in its refinement. A split T(1) in those lines
+steps by E(1) − T(0), so a predicted T(2) and the lines placed from it can be off by that lag
+(0.89 sample and 34 degrees in the model, four lines after a change to 0.89% slow). On a tape at
+a steady speed the lag is gone.

@@ -77,3 +77,5 @@ release_12r,31b887b,signoff run --release on the release_12 build (-j 12),+0.181
 ci_final8,3d11130,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 476 s"
 ci_final9,90a2cf3,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 493 s"
 ci_final10,804f0b2,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 459 s; latency 9 cycles, position update one cycle"
+ci_final11,ae1d61d,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 527 s"
+ci_36a,851bb24,.ci/run on a clean clone under env -i with an empty HOME (niced beside release_13),,,,,,,"8 passed, 0 failed, 731 s; floorplan check 55.99% (cells 943149 um2); bench 17 of 17 (57 s of runs), mutants with survivors 22, 28, 29 and control 99 as before, coverage 3 of 3"
