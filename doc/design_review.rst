@@ -5,7 +5,7 @@ Each row is a fault found by working concrete cases through the plan and recompu
 budgets, or by reading a routed chip and its sign-off run, with its fix and the test or run that
 must show the fix holds. Rows R1 to R12 come from the first review of the architecture, rows S1 to
 S6 from a second reading of the plan and the requirements, rows C1 to C10 from a reading of the
-first routed chip and its sign-off run, rows C11 to C14 from the closure rebuild and the
+first routed chip and its sign-off run, rows C11 to C15 from the closure rebuild and the
 release runs, rows F1 to F3 from simulation of release 1.0.1's RTL against the requirements, and rows F4
 to F6 from the same simulation of the RTL with those repairs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
 test or run that covers it; the complete sign-off of the release build, run release_2 (runs,
@@ -309,6 +309,17 @@ column.
        Their nets stand at 196.9 and 194.9 against 200 on the LEF figures: antenna repair keeps no
        margin. Run release_101 (runs, "Release 1.0.1 run"), with repair to 10% under each limit
        and the SRAM tie cells at their pins: no marker.
+   * - C15
+     - The 10% repair margin on the LEF figures does not cover the metal inside an SRAM behind
+       its address pins. In run release_13 the strict deck marks a gate inside
+       ``u_replace_store_3`` 43 um in from the pins ``A_ADDR[6]`` and ``A_ADDR[7]``. The deck
+       names no net. The net into ``A_ADDR[7]`` stood at 148.5 on Metal2 on the LEF figures, with
+       its diode joined only on Metal3, and the one into ``A_ADDR[6]`` at 38.2.
+     - moderate
+     - Not chosen yet. A diode joined on Metal2 at each SRAM address pin, or a larger margin on
+       the nets into SRAM pins, would cover it.
+     - Open. Run release_13 (runs, "Release 1.3 run"): 12 markers on that one gate, no other
+       marker. No repair has run.
    * - F1
      - A head switch of 2 to 6 samples between a sync edge and its burst: E is timed on the old
        time base and the burst on the new one, and the burst refinement moves T to the nearest

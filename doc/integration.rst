@@ -38,8 +38,8 @@ The chip has a core supply and a pad ring supply, each on three pad pairs.
      -
 
 The three core supply pairs feed a core ring on TopMetal1 and TopMetal2, and the core grid is
-judged with the supply pads as its only sources. In sign-off run release_12 the static drop was
-0.76% (9.1 mV) against a limit of 3% (runs, "Release 1.2 run").
+judged with the supply pads as its only sources. In sign-off run release_13 the static drop was
+0.75% (9.0 mV) against a limit of 3% (runs, "Release 1.3 run").
 
 Power-up and reset
 ------------------
@@ -251,20 +251,20 @@ With ``scan_en`` high as well, two scan chains shift on the rising edge of ``clk
      - Registers
      - Lockup latches
    * - 0
-     - 4,472
-     - 69 on ``cfg_clk``, 18 on ``clk_half``, 236 on ``clk_adc``, then 4,149 on ``clk_core``
+     - 4,473
+     - 69 on ``cfg_clk``, 18 on ``clk_half``, 236 on ``clk_adc``, then 4,150 on ``clk_core``
      - 3, where the chain passes from ``cfg_clk`` to ``clk_half``, from ``clk_half`` to
        ``clk_adc`` and from ``clk_adc`` to ``clk_core``
    * - 1
-     - 4,473
-     - 4,473 on ``clk_core``
+     - 4,474
+     - 4,474 on ``clk_core``
      - none
 
 A bit set up at ``scan_in[i]`` for a rising edge appears at ``scan_out[i]`` after as many
 rising edges as chain i is long. The lockup latches (``sg13g2_dllrq_1``) are transparent while the clock of the
 launching domain is low, so the next domain's registers can take their clock later without a hold
 race. The falling-edge register behind ``out_clk`` is held out of the chains. These lengths are the
-ones the scan shift check measured on the final netlist of the database of run release_12. It shifts
+ones the scan shift check measured on the final netlist of the database of run release_13. It shifts
 a lone one, a lone zero and a pseudo-random run through both chains, in a four-state and a two-state
 simulation. The check holds ``rst_n`` low with ``test_mode`` and ``scan_en`` high, releases it and
 then shifts, and you can use the same order on the tester. The tester timing in scan shift is given
@@ -273,7 +273,7 @@ in the pinout (section "Board timing").
 Power
 -----
 
-Sign-off run release_12 puts the chip at 66.34 mW in the functional mode at the typical corner
+Sign-off run release_13 puts the chip at 66.55 mW in the functional mode at the typical corner
 (1.2 V core, 3.3 V pad ring, 25 °C). The activity comes from the bench run ``workload`` (four
 channels at the nominal rate, 1.13 ms of operation) simulated on the final netlist without cell
 delays. The outputs are loaded by 10 pF each.
@@ -284,17 +284,17 @@ delays. The outputs are loaded by 10 pF each.
    * - Part
      - Power (mW)
    * - Clock network
-     - 15.40
+     - 15.51
    * - Registers
      - 20.75
    * - Combinational logic
-     - 6.45
+     - 6.31
    * - SRAMs
      - 1.85
    * - Pads
-     - 21.88
-   * - Total (35.13 internal, 31.20 switching, 0.02 leakage)
-     - 66.34
+     - 22.13
+   * - Total (35.10 internal, 31.43 switching, 0.02 leakage)
+     - 66.55
 
 The figure will change with the next rebuild, so take it from the final sign-off run.
 
@@ -310,7 +310,10 @@ check clean. Release 1.1 (run release_11; runs, "Release 1.1 run") adds four rep
 signal processing, clock gates and lighter clock trees, and ends SIGNOFF PASS with the strict
 antenna check clean. Release 1.2 (run release_12; runs, "Release 1.2 run") repairs the prediction
 after a head switch between a sync edge and its burst and ends SIGNOFF PASS with the strict
-antenna check clean; the figures in these notes and the board timing in the pinout come from it.
+antenna check clean. Release 1.3 (run release_13; runs, "Release 1.3 run") repairs the period
+taken after a head switch on the second line after a restart and ends SIGNOFF PASS, but the
+strict antenna check marks one gate inside an SRAM; the figures in these notes and the board
+timing in the pinout come from it.
 
 These were not checked, by the project or by the sign-off run:
 
@@ -329,6 +332,8 @@ These were not checked, by the project or by the sign-off run:
   ``scan_en`` are not timed, because the shift constraints hold ``scan_en`` high. The netlist was
   proved equivalent to the RTL only with ``scan_en`` and ``test_mode`` low.
 * The sign-off antenna check does not judge the inputs of the bond pads and the output cells, whose
-  LEF has no antenna figures. The project's strict antenna check on the GDS of release_12 finds no
-  marker anywhere (runs, "Release 1.2 run"). Every net stands at most at 89.6% of its limit on
-  the LEF figures. The kit's extra DRC rules were not run.
+  LEF has no antenna figures. The project's strict antenna check on the GDS of release_13 finds 12
+  markers on one gate inside the SRAM of ``u_replace_store_3``, next to its ``A_ADDR[6]`` and
+  ``A_ADDR[7]`` pins, and none elsewhere (runs, "Release 1.3 run"). This is open. Every net
+  stands at most at 89.5% of its limit on the LEF figures. The kit's extra DRC rules were not
+  run.

@@ -699,8 +699,8 @@ The trees are therefore built of ``sg13g2_buf_4`` at the leaves (8 flops, about 
 ``sg13g2_buf_2`` put clk_core's insertion over the 3.5 ns limit, a ``buf_4`` trunk reached
 3.45 ns, and repeaters 300 um apart left a spread of 0.76 ns that the balancing could not close
 (runs, "Power attempts"). The balancing removes the delay cells that a later round leaves driving
-nothing. In release 1.2 the clock network takes 15.40 mW of the chip's 66.34 mW (run
-release_12).
+nothing. In release 1.3 the clock network takes 15.51 mW of the chip's 66.55 mW (run
+release_13).
 
 Implementation as built
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -750,15 +750,15 @@ inputs changes.
   squares outside the placed cells by a denser pattern, and replaces its Metal2 to Metal5 squares
   outside the SRAMs and pads by shapes fitted between the routed wires.
 
-On the release build of release 1.2 (run release_12; runs, "Release 1.2 run") placement held
-51,382 cells at 55.91%, and the clock trees, repair, the ECO stages and the antenna diodes brought
-the chip to 56,118 cells and 1,050,490 um² of standard cells, 58.80% of the core with the SRAMs.
-Its 1,411 hold cells take 2.20% of the standard-cell area. On the routed parasitics at the slow
-corner the trees reach their sinks 2.024 to 2.396 ns (clk_core), 1.874 to 2.327 ns (clk_adc) and
-1.111 to 1.123 ns (cfg_clk) after the pads. The tree stage split the cfg_clk root buffer's 16
-loads, and those of the four dropout hold clocks, into 2 groups of 8. The ECO stage delayed 25
-endpoints for hold in the functional mode and 16 in the shift mode, and stage ``late`` delayed 3
-and 1 more.
+On the release build of release 1.3 (run release_13; runs, "Release 1.3 run") placement held
+51,839 cells at 55.99%, and the clock trees, repair, the ECO stages and the antenna diodes brought
+the chip to 56,419 cells and 1,051,176 um² of standard cells, 58.81% of the core with the SRAMs.
+Its 1,314 hold cells take 2.04% of the standard-cell area. On the routed parasitics at the slow
+corner the trees reach their sinks 1.968 to 2.357 ns (clk_core), 1.862 to 2.336 ns (clk_adc) and
+1.095 to 1.113 ns (cfg_clk) after the pads. The tree stage split the cfg_clk root buffer's 16
+loads, and those of the four dropout hold clocks, into 2 groups of 8. The ECO stage delayed 30
+endpoints for hold in the functional mode and 3 in the shift mode, and stage ``late`` delayed 4
+and 2 more.
 
 SRAM constant pins
 ~~~~~~~~~~~~~~~~~~
@@ -793,6 +793,12 @@ joins it on the violating layer or below, and a larger gate takes the long wire.
 so the flow lowers the limits in the session for the repair and puts them back before the
 database is written. Each routed stage's report gives its highest ratio as a fraction of the limit,
 with net, pin, layer and rule.
+
+The margin does not cover the metal inside an SRAM behind its address pins. In release 1.3 the
+strict deck marks one gate inside the SRAM of ``u_replace_store_3``, 43 um in from its ``A_ADDR[6]``
+and ``A_ADDR[7]`` pins, while the net into ``A_ADDR[7]`` stands at 148.5 on Metal2 on the LEF
+figures, its diode joined only on Metal3 (runs, "Release 1.3 run"). This is open (design review,
+row C15).
 
 Timing plan
 -----------
@@ -836,10 +842,10 @@ up to 0.52 ns. Every register therefore leaves reset at the same ``clk_core`` ed
 rises at least 8.5 − t ns before that edge at the pins, where t is the earliest clock arrival at a
 register in test mode. No run records t. The rule rests on the sign-off arrival of the ``cfg_clk``
 registers, the earliest sinks of any tree, which the test clock mux puts on the ``clk_core`` pin:
-1.111 ns at the slow corner (see "Implementation as built"), assuming that the ``clk_core`` pad
-reaches the mux no sooner than the ``cfg_clk`` pad does. That gives 8.5 − 1.111 = 7.39 ns, which
-lies inside the 7.5 ns that the interface asks for. After the edge, the latest arrival (2.396 ns on
-clk_core, 2.327 ns on clk_adc) and a removal time of at most 0.03 ns lie inside the 5 ns in
+1.095 ns at the slow corner (see "Implementation as built"), assuming that the ``clk_core`` pad
+reaches the mux no sooner than the ``cfg_clk`` pad does. That gives 8.5 − 1.095 = 7.41 ns, which
+lies inside the 7.5 ns that the interface asks for. After the edge, the latest arrival (2.357 ns on
+clk_core, 2.336 ns on clk_adc) and a removal time of at most 0.03 ns lie inside the 5 ns in
 which ``rst_n`` must not rise, which is why the removal check can be dropped.
 
 Verification
@@ -850,7 +856,7 @@ produces the expected output words of each channel. A composite-video generator 
 input channels (sync, burst, wow and flutter, head switches, line-rate error, dropouts, the
 vertical interval). The self-checking testbench (``tb/``) drives the chip's pins from those
 vectors, sorts the output words by channel and compares every line, and checks the ring, the
-resets and the output clock phase. Its runs stay under 40 seconds together. The run
+resets and the output clock phase. Its runs take 53 seconds together in run release_13. The run
 ``workload`` prints ``FIGURE samples_per_cycle`` (sample words over core cycles across whole
 lines, at least 0.487) and gives the activity for power. Unit benches outside the sign-off bench
 measure the position-to-output latency, show the one-cycle position update, and time lines that

@@ -35,18 +35,30 @@ release_11r, 31 min) ends `SIGNOFF PASS amudarya: 29 passed`. At commit 105c918 
 held only two of the project's own rows (tree skew and antenna margin), which the command does not
 count; the run's scripts meet both, and the list is empty from the commit that records the run.
 
-**Release 1.2 is the build of commit 31b887b, and the chip is signed off at it:** one `make
-signoff` from a fresh clone with `build/` empty (run release_12, runs/release_12.rst, 2 h 9 min)
-ends `SIGNOFF PASS amudarya: 28 passed`, every project script passes, the strict antenna check of
-the GDS finds no marker, and the target exits 0. `signoff run --release` on the same build (run
-release_12r, 31 min) ends `SIGNOFF PASS amudarya: 29 passed`, and `signoff/pending` is empty.
-Release 1.2 repairs one more failing case (doc/design_review.rst, row F5): a head switch between
-a sync edge and its burst followed by a predicted reference in the next two lines. A split
-reference now lies on the new time base to the nearest subcarrier cycle, the next edge is
-predicted from it with the period from before the switch, and the line after it takes I_own
-(doc/plan.rst, "Burst refinement", "Acceptance window and acquisition" and "Profile"). Bench run
-`switch_burst` gains eight such switches and fails on release 1.1's RTL
-(runs/release_12_repairs.rst).
+**Release 1.3 is the build of commit 851bb24, and one item of it is open:** one `make signoff`
+from a fresh clone with `build/` empty (run release_13, runs/release_13.rst, 2 h 9 min) ends
+`SIGNOFF PASS amudarya: 28 passed`, and every project script passes except the strict antenna
+check of the GDS. That check finds 12 markers on one gate inside the SRAM of `u_replace_store_3`,
+next to its `A_ADDR[6]` and `A_ADDR[7]` pins, so the target exits 2 (signoff/pending, row
+`antenna_strict`, and doc/design_review.rst, row C15). `signoff run --release` on the same build
+(run release_13r, 32 min) ends `SIGNOFF PASS amudarya: 29 passed`. Release 1.2 is the last layout
+with every check passing, and its RTL has the defect that release 1.3 repairs.
+
+Release 1.3 repairs one more failing case (doc/design_review.rst, row F6): a head switch between
+the sync edge and the burst of the second line after a restart of the channel, so that T(1) is
+split. A split T(1) now steps by E(1) − T(0), and L after it takes T(2) − T(1) less the whole
+subcarrier cycles by which T(2) lies from its expected time (doc/plan.rst, "Acceptance window and
+acquisition" and "Profile"). Bench run `switch_burst` gains eight such switches, four at the
+nominal rate and four on a tape 0.89% slow, and fails on release 1.2's RTL
+(runs/release_13_repairs.rst).
+
+**Release 1.2 is the build of commit 31b887b:** one `make signoff` from a fresh clone with `build/`
+empty (run release_12, runs/release_12.rst, 2 h 9 min) ends `SIGNOFF PASS amudarya: 28 passed`,
+every project script passes, and the strict antenna check of the GDS finds no marker. `signoff run
+--release` on the same build (run release_12r, 31 min) ends `SIGNOFF PASS amudarya: 29 passed`.
+Release 1.2 repairs a head switch between a sync edge and its burst followed by a predicted
+reference in the next two lines (doc/design_review.rst, row F5, and runs/release_12_repairs.rst).
+Its RTL has the defect that release 1.3 repairs.
 
 Release 1.1 takes two changes of the frozen RTL (doc/plan.rst, "RTL freeze"). The first is for
 power: clock gates on the 32 output FIFO entries and on the measurement unit's per-line registers, and trees of
@@ -70,11 +82,15 @@ put `sg13g2_buf_4` in front of a gate pin that a diode pass leaves unchanged (co
 antenna limit; release_11 has 0.443 ns and 88.5% (runs/release_11_repairs.rst, "Full flow with the
 tree and antenna changes", and runs/release_11.rst).
 
-Nothing is open against the targets. Listed and not changed: `scan_out[1]`, which follows a busy
-flop in the functional mode, and the gated clock branches rooted in `sg13g2_buf_16` (1.6 and
-4.5 mW in candidate cand1, runs/power_attempts.rst), and the weakness of the first 16 lines
-after a datapath reset that the plan states under "Verification" (a hue error of up to about 13
-degrees while the SCH average settles).
+One target is open: the strict antenna check of release_13 (above). Listed and not changed:
+`scan_out[1]`, which follows a busy flop in the functional mode, the gated clock branches rooted
+in `sg13g2_buf_16` (1.6 and 4.5 mW in candidate cand1, runs/power_attempts.rst), and the two
+weaknesses that the plan states under "Verification": a hue error of up to about 13 degrees in the first 16 lines after a datapath
+reset while the SCH average settles, and a split T(1) in the lines after an abrupt change of tape
+speed, whose step then carries the same lag (up to about a sample in the model). Placement holds
+55.99% of the core against the project's band of 50 to 56%, with about 260 um² to spare
+(runs/release_13_repairs.rst). The bench's runs take 53 s together in release_13, over the 40 s
+that the sign-off command notes as slowing gate simulation and mutants.
 
 | Release | Commit that builds it | Release run | Verdict | Strict antenna check |
 |---|---|---|---|---|
@@ -82,6 +98,7 @@ degrees while the SCH average settles).
 | 1.0.1 | eb7186e | release_101, `--release` as release_101r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
 | 1.1 | 105c918 | release_11, `--release` as release_11r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
 | 1.2 | 31b887b | release_12, `--release` as release_12r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
+| 1.3 | 851bb24 | release_13, `--release` as release_13r | SIGNOFF PASS, 28 passed; `--release` 29 passed | 12 markers on one gate inside an SRAM, fails (open) |
 
 Each release is rebuilt with `git checkout <commit>` and `make signoff` with `build/` empty.
 No ECO script or patch is tied to one layout: the ECO stage and stage `late` repair whatever the
@@ -97,35 +114,35 @@ steps run at 6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.48739 | release_12, bench run workload |
-| Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 804f0b2 (ci_final10) |
-| Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 804f0b2 (ci_final10) |
-| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 42,225 logic cells and 54,490 in all synthesized; 56,118 placed after the ECO stages | release_12 |
-| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_12 |
-| Utilization | 53% at the floorplan | 54.00% at the floorplan, 58.80% after the ECO stages | floorplan report, release_12 |
-| Setup, every mode and corner, extracted, 5% OCV | met | +0.181 ns (functional mode, slow corner) | release_12 |
-| Hold, every mode and corner | met | +0.025 ns (functional mode, fast corner) | release_12 |
-| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_12 |
-| Port-register skew | 3% of the period | clk_adc 0.390 ns against 1.048 | release_12 |
-| Slew, capacitance and fanout | Liberty limits | none over | release_12 |
-| Insertion delay from each clock pad | at most 3.5 ns | 2.396 (clk_core), 2.327 (clk_adc), 1.123 ns (cfg_clk) | `make check-tree` in release_12 |
-| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.372 ns clk_core, 0.453 ns clk_adc, 0.012 ns cfg_clk | `make check-tree` in release_12 |
-| Hold buffers | under 10% of standard-cell area | 2.20% | `make check-tree` in release_12 |
-| Static IR drop | 3% per rail, fed from the pads | 0.76% at worst (9.1 mV) | release_12 |
-| DC electromigration | technology LEF limits | worst 58.9% (VSS TopVia1) | `make check-em` in release_12 |
-| Scan shift | every chain | chains of 4,472 and 4,473 cycles shift exactly | `make check-scan-shift` in release_12 |
-| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_12 |
-| Antenna | no violation | none; every net at most 89.6% of its limit | release_12 |
-| Antenna, strict deck on the GDS, pad inputs included | no marker | none (release 1.0: 18 markers on 4 gates, release_3) | release_12, `make check-antenna` |
-| Routing | no short, signals on Metal1 to Metal5 | passes | release_12 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_12 |
-| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_12 |
-| LVS | match | matches | release_12 |
-| Power | at most 70.0 mW from release 1.1 on | 66.34 mW (functional mode, typical corner, workload activity); 91.04 in release 1.0.1 | release_12 |
+| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.48739 | release_13, bench run workload |
+| Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 851bb24 (ci_36a) |
+| Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 851bb24 (ci_36a) |
+| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 42,579 logic cells and 54,902 in all synthesized; 56,419 placed after the ECO stages | release_13 |
+| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_13 |
+| Utilization | 53% at the floorplan | 54.08% at the floorplan, 55.99% at placement (project band 50 to 56%), 58.81% after the ECO stages | floorplan and placement reports, release_13 |
+| Setup, every mode and corner, extracted, 5% OCV | met | +0.420 ns (functional mode, slow corner) | release_13 |
+| Hold, every mode and corner | met | +0.028 ns (functional mode, fast corner) | release_13 |
+| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_13 |
+| Port-register skew | 3% of the period | clk_adc 0.379 ns against 1.048 | release_13 |
+| Slew, capacitance and fanout | Liberty limits | none over | release_13 |
+| Insertion delay from each clock pad | at most 3.5 ns | 2.357 (clk_core), 2.336 (clk_adc), 1.113 ns (cfg_clk) | `make check-tree` in release_13 |
+| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.388 ns clk_core, 0.474 ns clk_adc, 0.018 ns cfg_clk | `make check-tree` in release_13 |
+| Hold buffers | under 10% of standard-cell area | 2.04% | `make check-tree` in release_13 |
+| Static IR drop | 3% per rail, fed from the pads | 0.75% at worst (9.0 mV) | release_13 |
+| DC electromigration | technology LEF limits | worst 58.8% (VSS TopVia1) | `make check-em` in release_13 |
+| Scan shift | every chain | chains of 4,473 and 4,474 cycles shift exactly | `make check-scan-shift` in release_13 |
+| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_13 |
+| Antenna | no violation | none; every net at most 89.5% of its limit | release_13 |
+| Antenna, strict deck on the GDS, pad inputs included | no marker | open: 12 markers on one gate inside the SRAM of `u_replace_store_3` (none in release_12; release 1.0: 18 markers on 4 gates, release_3) | release_13, `make check-antenna` |
+| Routing | no short, signals on Metal1 to Metal5 | passes | release_13 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_13 |
+| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_13 |
+| LVS | match | matches | release_13 |
+| Power | at most 70.0 mW from release 1.1 on | 66.55 mW (functional mode, typical corner, workload activity); 91.04 in release 1.0.1 | release_13 |
 
-Rows naming release_12 come from the flow, testbench and layout of commit 31b887b, built from a
-fresh clone in one `make signoff`. doc/integration.rst quotes release_12's power breakdown and
-drop. The picture is the database of stage `late` of release_12 (drawn with flow/image.tcl, as
+Rows naming release_13 come from the flow, testbench and layout of commit 851bb24, built from a
+fresh clone in one `make signoff`. doc/integration.rst quotes release_13's power breakdown and
+drop. The picture is the database of stage `late` of release_13 (drawn with flow/image.tcl, as
 `make layout-picture` does). CI takes 10 to 30 minutes on these machines (559 s at commit
 f75c5d7 on the earlier one; 1,515 s at commit eb7186e on this one, beside the release_101 run).
 
