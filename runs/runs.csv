@@ -81,3 +81,4 @@ ci_final11,ae1d61d,.ci/run on a clean clone under env -i with an empty HOME,,,,,
 ci_36a,851bb24,.ci/run on a clean clone under env -i with an empty HOME (niced beside release_13),,,,,,,"8 passed, 0 failed, 731 s; floorplan check 55.99% (cells 943149 um2); bench 17 of 17 (57 s of runs), mutants with survivors 22, 28, 29 and control 99 as before, coverage 3 of 3"
 release_13,851bb24,make signoff from a fresh clone with build/ empty (NUM_CORES=12; sign-off -j 6; strict antenna check beside it),+0.420,0,+0.028 fast,0,0,1051176,"SIGNOFF PASS amudarya: 28 passed; every other project script passes (check-tree clk_core skew 0.388 ns and insertion 2.357 ns, hold cells 2.04%, check-em worst 58.8%, scan shift, reset, pinout, handoff 12 checks), strict antenna check FAILED with 12 markers on one gate inside the SRAM of u_replace_store_3 (exit status 2); power 66.55 mW; 2 h 9 min; see runs/release_13.rst"
 release_13r,851bb24,signoff run --release on the release_13 build (-j 12),+0.420,0,+0.028 fast,0,0,1051176,"SIGNOFF PASS: 29 passed (record 17 of 17); 32 minutes; see runs/release_13.rst"
+ci_36b,66c6ad4,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 730 s; floorplan check 55.99%; bench 17 of 17 (68 s of runs), mutants with survivors 22, 28, 29 and control 99"
