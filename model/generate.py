@@ -299,10 +299,10 @@ SWITCH_EDGE_SPAN = (-20, 60)
 RESTART_SWITCHES = ((119, 96.0, 4.0), (128, 20.0, -4.6), (137, 4.0, 5.4), (146, 140.0, -6.0),
                     (200, 23.0, 3.0), (209, 137.0, -3.0), (218, 100.0, 2.6), (227, 12.0, -3.4))
 RESTART_SPEEDS = ((151, -0.0089),)
+RESTART_OFF_SPEED = 4
 
 # Go back to frame line 60 while the tape settles, so that the run never meets the vertical interval
 RESTART_SKIPS = ((170, 60),)
-RESTART_OFF_SPEED = 4
 
 # Source lines before each switch whose sync edges are flagged, so that the channel restarts and the
 # edges before and at the switch become references 0 and 1
@@ -615,15 +615,19 @@ def check_lone_starts(name, case, result):
     return lapped
 
 
-def check_switches(run, case, result):
-    """Hue and picture place of the lines around each head switch, against a run of the same video
-    without the switches."""
-    video = run.channels[0]
-    clean = copy.copy(video)
+def clean_run(run, case):
+    """Channel 0's video without its head switches, its source times and the model's lines for it."""
+    clean = copy.copy(run.channels[0])
     clean.head_switches = []
     samples, flags, clean_times = clean.render(run.length)
     settings, _ = case.epoch_settings(0)
-    reference = run_channel(0, samples, flags, settings, lone=True)
+    return clean, clean_times, run_channel(0, samples, flags, settings, lone=True)
+
+
+def check_switches(run, result, clean_times, reference):
+    """Hue and picture place of the lines around each head switch, against a run of the same video
+    without the switches."""
+    video = run.channels[0]
     try:
         rows = switch_figures(video, SWITCH_BURST_SWITCHES, video.source_times(run.length), result.lines,
                               clean_times, reference.lines)
@@ -676,15 +680,11 @@ def restart_good(error, shift, ratio):
             and abs(ratio - 1) <= RESTART_CHROMA_LIMIT)
 
 
-def check_restart_switches(run, case, result):
+def check_restart_switches(run, case, result, clean, clean_times, reference):
     """Hue, picture place and chroma amplitude of the lines after each restart switch, against a run
     of the same video with the same flagged edges and no switches."""
     settings, _ = case.epoch_settings(0)
     video = run.channels[0]
-    clean = copy.copy(video)
-    clean.head_switches = []
-    samples, flags, clean_times = clean.render(run.length)
-    reference = run_channel(0, samples, flags, settings, lone=True)
     samples, flags, _ = clean.render(run.length, restart_spans(clean, clean_times))
     control = run_channel(0, samples, flags, settings, lone=True)
 
@@ -730,9 +730,10 @@ def final_checks(name, run, case):
         if name == "relock":
             check(lapped, "relock: no line is ready beyond the line store")
     if name == "switch_burst":
-        check_switches(run, case, results[0])
+        clean, clean_times, reference = clean_run(run, case)
+        check_switches(run, results[0], clean_times, reference)
         check_restarts(run, results[0])
-        check_restart_switches(run, case, results[0])
+        check_restart_switches(run, case, results[0], clean, clean_times, reference)
     if name == "workload":
         for result in results:
             check(len(result.lines) >= 8, f"workload channel {result.channel}: fewer than 8 lines")
