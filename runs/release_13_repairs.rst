@@ -47,14 +47,17 @@ Release 1.2 placed at 55.91% of the core (cells 939,812 um²), against the proje
      - Synthesized logic, no ABC buffers
      - Cells at placement
      - Utilization
+     - Run
    * - cycle count from the 13-bit time difference (commit 851bb24)
      - 740,028 um²
      - 943,149 um²
      - 55.99%
+     - fp_36a
    * - cycle count from the whole-sample difference (bits 12:8)
      - 741,910 um²
      - 945,128 um²
      - 56.04%, fails
+     - fp_36b
 
 The smaller form synthesized 1,900 um² larger, so the difference between the two lies in the
 synthesis, not in the logic. The first form is kept. The band now has about 260 um² to spare.

@@ -82,3 +82,8 @@ ci_36a,851bb24,.ci/run on a clean clone under env -i with an empty HOME (niced b
 release_13,851bb24,make signoff from a fresh clone with build/ empty (NUM_CORES=12; sign-off -j 6; strict antenna check beside it),+0.420,0,+0.028 fast,0,0,1051176,"SIGNOFF PASS amudarya: 28 passed; every other project script passes (check-tree clk_core skew 0.388 ns and insertion 2.357 ns, hold cells 2.04%, check-em worst 58.8%, scan shift, reset, pinout, handoff 12 checks), strict antenna check FAILED with 12 markers on one gate inside the SRAM of u_replace_store_3 (exit status 2); power 66.55 mW; 2 h 9 min; see runs/release_13.rst"
 release_13r,851bb24,signoff run --release on the release_13 build (-j 12),+0.420,0,+0.028 fast,0,0,1051176,"SIGNOFF PASS: 29 passed (record 17 of 17); 32 minutes; see runs/release_13.rst"
 ci_36b,66c6ad4,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 730 s; floorplan check 55.99%; bench 17 of 17 (68 s of runs), mutants with survivors 22, 28, 29 and control 99"
+fp_36a,working tree before 851bb24 (its RTL),make check-floorplan at 6 threads,,,,,,943149,"placement 55.99% of the core, band 50 to 56%, passes; synthesized logic 740028 um2; see runs/release_13_repairs.rst"
+fp_36b,working tree (cycle count on whole samples),make check-floorplan at 6 threads,,,,,,945128,"placement 56.04%, fails the band 50 to 56%; synthesized logic 741910 um2; form not kept; see runs/release_13_repairs.rst"
+bench_36,working tree equal to 851bb24,make bench (lock design bench) at 4 cores,,,,,,,"17 of 17 bench items pass with the extended switch_burst"
+bench_old36,ae1d61d RTL with the vectors and testbench of 851bb24,make bench at 4 cores,,,,,,,"fails switch_burst: channel 0 line 1 after the restart at source line 119, got 0x0041 expected 0x00f0; see runs/release_13_repairs.rst"
+ci_36c,e1cec12,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 555 s"
