@@ -332,6 +332,35 @@ check-antenna-fault:
 	  > $(ANTENNA_OUT)/good.log 2>&1 || { cat $(ANTENNA_OUT)/good.log; echo "FAIL check_antenna failed a net with a diode on Metal1"; exit 1; }
 	@echo "pass check_antenna passes a net with its diffusion joined on Metal1"
 
+# DRC of the supply pad joins with both of the kit's decks
+# The sign-off run's DRC leaves the kit's second deck (sg13g2_maximal.drc) out on a chip of this size,
+# and only that deck holds the slit rules (Slt.c). scripts/strap_windows.tcl writes a window around
+# each core supply pad's straps from the final database, and scripts/check_strap_drc.py runs both
+# decks on each window clipped out of the GDS that sign-off reads.
+STRAP_DRC_OUT = build/strap_drc
+STRAP_DRC_RUN = $(PYTHON_EXE) scripts/check_strap_drc.py --threads $(NUM_CORES)
+.PHONY: check-strap-drc check-strap-drc-fault
+check-strap-drc:
+	@mkdir -p $(STRAP_DRC_OUT)
+	@CHECK_DB=$(FLOW_BUILD)/6_final.odb WINDOW_FILE=$(STRAP_DRC_OUT)/windows.csv $(OPENROAD) scripts/strap_windows.tcl \
+	  > $(STRAP_DRC_OUT)/windows.log 2>&1 || { tail -n 20 $(STRAP_DRC_OUT)/windows.log; echo "FAIL strap windows not written"; exit 1; }
+	@$(STRAP_DRC_RUN) --gds $(FLOW_BUILD)/6_final.gds --top $(DESIGN_NAME) --windows $(STRAP_DRC_OUT)/windows.csv \
+	  --out $(STRAP_DRC_OUT)/chip
+
+# Show that the strap DRC check fails on a strap 40 um wide and passes the same span split in two
+# Both layouts come from tests/cases/strap_cases.py.
+check-strap-drc-fault:
+	@$(PYTHON_EXE) tests/cases/strap_cases.py $(STRAP_DRC_OUT)/cases
+	@if $(STRAP_DRC_RUN) --gds $(STRAP_DRC_OUT)/cases/strap_bad.gds --top strap_case --windows $(STRAP_DRC_OUT)/cases/windows.csv \
+	  --out $(STRAP_DRC_OUT)/bad > $(STRAP_DRC_OUT)/bad.log 2>&1; then echo "FAIL check_strap_drc passed a strap 40 um wide"; exit 1; \
+	elif grep -q "Slt.c.TM2: 1 inside" $(STRAP_DRC_OUT)/bad.log; then \
+	  echo "pass check_strap_drc fails on a strap 40 um wide: $$(grep -m1 'Slt.c.TM2' $(STRAP_DRC_OUT)/bad.log | sed 's/^ *//')"; \
+	else cat $(STRAP_DRC_OUT)/bad.log; echo "FAIL check_strap_drc failed the wide strap for another reason"; exit 1; fi
+	@$(STRAP_DRC_RUN) --gds $(STRAP_DRC_OUT)/cases/strap_good.gds --top strap_case --windows $(STRAP_DRC_OUT)/cases/windows.csv \
+	  --out $(STRAP_DRC_OUT)/good > $(STRAP_DRC_OUT)/good.log 2>&1 || { cat $(STRAP_DRC_OUT)/good.log; \
+	  echo "FAIL check_strap_drc failed two straps 18 um wide"; exit 1; }
+	@echo "pass check_strap_drc passes two straps 18 um wide, with the cut wire's marker at the edge: $$(grep -m1 '^pass' $(STRAP_DRC_OUT)/good.log)"
+
 # Reader of the routed stages' antenna margin, on a written report and two bad ones
 check-antenna-report:
 	@ANTENNA_REPORT_OUT=$(ANTENNA_OUT)/report tclsh tests/antenna_report.tcl

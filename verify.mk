@@ -32,7 +32,7 @@ coverage:
 # The sign-off run records its figures in runs/signoff.csv. An OPEN verdict exits 0, so only a failure
 # or a failing script stops the target, after every script has run. The strict antenna check runs on
 # about one core for two hours, so it starts beside the sign-off step and its log is printed last.
-SIGNOFF_SCRIPTS = check-tree check-em check-scan-shift check-reset check-pinout handoff
+SIGNOFF_SCRIPTS = check-tree check-em check-strap-drc check-scan-shift check-reset check-pinout handoff
 FINAL_TREE = TREE_DB=$(FLOW_BUILD)/6_final.odb TREE_ENV=CHECK_SPEF=$(FLOW_BUILD)/9_late.spef
 signoff: final
 	@failed=0; mkdir -p $(ANTENNA_OUT); \
@@ -51,7 +51,7 @@ signoff: final
 # Open items in signoff/pending leave the verdict OPEN, which exits 0, so only a failure stops a step.
 # The sign-off step runs beside the others, whose flow stage is the other long one, and its log is
 # printed when it ends.
-CI_STEPS = check-model unit-fast check-reset check-antenna-fault check-antenna-report ci-flow early
+CI_STEPS = check-model unit-fast check-reset check-antenna-fault check-antenna-report check-strap-drc-fault ci-flow early
 CI_LOG = build/ci
 # The flow steps run at 6 threads beside the sign-off step's 6
 CI_CORES = 6

@@ -5,7 +5,7 @@ Each row is a fault found by working concrete cases through the plan and recompu
 budgets, or by reading a routed chip and its sign-off run, with its fix and the test or run that
 must show the fix holds. Rows R1 to R12 come from the first review of the architecture, rows S1 to
 S6 from a second reading of the plan and the requirements, rows C1 to C10 from a reading of the
-first routed chip and its sign-off run, rows C11 to C15 from the closure rebuild and the
+first routed chip and its sign-off run, rows C11 to C16 from the closure rebuild and the
 release runs, rows F1 to F3 from simulation of release 1.0.1's RTL against the requirements, and rows F4
 to F6 from the same simulation of the RTL with those repairs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
 test or run that covers it; the complete sign-off of the release build, run release_2 (runs,
@@ -320,6 +320,21 @@ column.
        the nets into SRAM pins, would cover it.
      - Open. Run release_13 (runs, "Release 1.3 run"): 12 markers on that one gate, no other
        marker. No repair has run.
+   * - C16
+     - Each core supply pad was joined to its ring by one strap up to 40 um wide, on Metal5,
+       TopMetal1 or TopMetal2. The kit's second deck (sg13g2_maximal.drc) requires a slit in
+       metal wider than 30 um in both directions (rule Slt.c), and the sign-off run's DRC leaves
+       that deck out on a chip of this size. The GDS of commit 1f9ddd8's build breaks Slt.c.M5
+       once, Slt.c.TM1 twice and Slt.c.TM2 three times, one marker on each of the six straps.
+     - serious
+     - The grid stage lays each join as two straps of at most 26 um with a gap of 4 um, placed
+       where no shape of the pad's own net on that layer enters it. ``make check-strap-drc``
+       clips a window around each pad's straps out of the GDS and runs both of the kit's decks on
+       it, in ``make signoff``; ``make check-strap-drc-fault`` shows it failing a 40 um strap, in
+       CI.
+     - On the grid stage's layout streamed to GDS, the check finds the six Slt.c markers with
+       the single straps and none with the split ones. The routed chip's run is release_14 (runs,
+       "Release 1.4 run"), not run yet.
    * - F1
      - A head switch of 2 to 6 samples between a sync edge and its burst: E is timed on the old
        time base and the burst on the new one, and the burst refinement moves T to the nearest

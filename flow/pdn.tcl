@@ -106,6 +106,35 @@ proc clear_span {other layer along low high across_low across_high clearance} {
   return $best
 }
 
+# Return the spans of a net's shapes and vias on one layer that cross a range
+# Spans run along x or y as in clear_span, for shapes that overlap the range across_low to across_high
+# on the other axis. A via counts with its whole box where one of its layers is the given one.
+proc net_spans {net layer along across_low across_high} {
+  set spans {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getTopLayer] getName] ne $layer && [[$via getBottomLayer] getName] ne $layer} {
+          continue
+        }
+      } elseif {[[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {$along eq "x"} {
+        lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] from to side_low side_high
+      } else {
+        lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] from to side_low side_high
+      }
+      if {$side_high <= $across_low || $side_low >= $across_high} {
+        continue
+      }
+      lappend spans [list $from $to]
+    }
+  }
+  return $spans
+}
+
 # Return the boxes of a net's vias up to one layer, grown by a clearance
 proc via_boxes {net top_layer clearance} {
   set boxes {}
@@ -128,8 +157,11 @@ proc via_boxes {net top_layer clearance} {
 # Join a supply pad to its ring
 # The pad's vdd rail lies 141.5 um into the pad on TopMetal2, its vss rail 160 um in on Metal5 and
 # TopMetal1. VDD is the outer ring, so each strap takes a layer that crosses the other ring on another
-# layer, and vias join it to its own ring. A strap is up to 40 um wide, between the other net's
-# stripes, and its vias keep clear of the grid's own. Returns the strap layer, width and via count.
+# layer, and vias join it to its own ring. The join spans up to 40 um between the other net's
+# stripes, and its vias keep clear of the grid's own. The kit requires a slit in any Metal5,
+# TopMetal1 or TopMetal2 shape wider than 30 um in both directions (rule Slt.c), so the span is laid
+# as straps of at most 26 um, side by side with 4 um between them, which keeps the metal under that
+# width without slits. Returns the layer, the strap widths and the via count.
 proc link_pad {pad_name} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -179,24 +211,97 @@ proc link_pad {pad_name} {
     set x1 [expr {max($x1, $middle - $half)}]
     set x2 [expr {min($x2, $middle + $half)}]
   }
-  set strap [list $x1 $y1 $x2 $y2]
-  if {[expr {$across ? $y2 - $y1 : $x2 - $x1}] < [ord::microns_to_dbu 10.0]} {
+  set span [expr {$across ? $y2 - $y1 : $x2 - $x1}]
+  if {$span < [ord::microns_to_dbu 10.0]} {
     error "$pad_name has no clear span of 10 um for its strap on $layer"
   }
-  set width [ord::dbu_to_microns [expr {$across ? $y2 - $y1 : $x2 - $x1}]]
+  # Lay the span as one strap of at most 26 um, or as two with a gap of 4 um between them that no
+  # shape of the net's own on the layer enters, so that no notch narrower than the layer's spacing
+  # forms beside the gap. The gap lies as near the middle as the own shapes allow.
+  set gap [ord::microns_to_dbu 4.0]
+  set widest [ord::microns_to_dbu 26.0]
+  set low [expr {$across ? $y1 : $x1}]
+  set high [expr {$across ? $y2 : $x2}]
+  if {$span <= $widest} {
+    set cuts {}
+  } elseif {$span <= 2 * $widest + $gap} {
+    set first [expr {$high - $gap - $widest}]
+    set last [expr {$low + $widest}]
+    set middle [expr {($low + $high - $gap) / 2 / 5 * 5}]
+    if {$across} {
+      set own [net_spans $net $layer y $x1 $x2]
+    } else {
+      set own [net_spans $net $layer x $y1 $y2]
+    }
+    # A shape across the whole span, such as the ring segment, closes the gap's end and is left out
+    set crossing {}
+    foreach span_own $own {
+      lassign $span_own from to
+      if {$from > $low || $to < $high} {
+        lappend crossing $span_own
+      }
+    }
+    set own $crossing
+    set candidates [list $middle]
+    foreach span_own $own {
+      lassign $span_own from to
+      lappend candidates $to [expr {$from - $gap}]
+    }
+    set best ""
+    foreach candidate $candidates {
+      if {$candidate < $first || $candidate > $last} {
+        continue
+      }
+      set free 1
+      foreach span_own $own {
+        lassign $span_own from to
+        if {$from < $candidate + $gap && $to > $candidate} {
+          set free 0
+          break
+        }
+      }
+      if {$free && ($best eq "" || abs($candidate - $middle) < abs($best - $middle))} {
+        set best $candidate
+      }
+    }
+    if {$best eq ""} {
+      error "$pad_name has no place for a 4 um gap between its straps on $layer"
+    }
+    set cuts [list $best]
+  } else {
+    error "$pad_name spans [ord::dbu_to_microns $span] um, more than two straps of 26 um"
+  }
+  set straps {}
+  set widths {}
+  set from $low
+  foreach cut [concat $cuts [list $high]] {
+    if {$across} {
+      lappend straps [list $x1 $from $x2 $cut]
+    } else {
+      lappend straps [list $from $y1 $cut $y2]
+    }
+    lappend widths [ord::dbu_to_microns [expr {$cut - $from}]]
+    set from [expr {$cut + $gap}]
+  }
   set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire [$tech findLayer $layer] {*}$strap STRIPE
   set vias 0
   if {$via ne ""} {
     set margin [ord::microns_to_dbu [expr {$via eq "TopVia2EWNS" ? 0.95 : 0.75}]]
     set pitch [ord::microns_to_dbu [expr {$via eq "TopVia2EWNS" ? 1.96 : 0.84}]]
     set taken [via_boxes $net [[[$tech findVia $via] getTopLayer] getName] [ord::microns_to_dbu 1.0]]
-    set x1 [expr {max($x1, [$ring xMin]) + $margin}]
-    set x2 [expr {min($x2, [$ring xMax]) - $margin}]
-    set y1 [expr {max($y1, [$ring yMin]) + $margin}]
-    set y2 [expr {min($y2, [$ring yMax]) - $margin}]
-    for {set x $x1} {$x <= $x2} {incr x $pitch} {
-      for {set y $y1} {$y <= $y2} {incr y $pitch} {
+  }
+  foreach strap $straps {
+    lassign $strap sx1 sy1 sx2 sy2
+    odb::dbSBox_create $swire [$tech findLayer $layer] $sx1 $sy1 $sx2 $sy2 STRIPE
+    if {$via eq ""} {
+      continue
+    }
+    set sx1 [expr {max($sx1, [$ring xMin]) + $margin}]
+    set sx2 [expr {min($sx2, [$ring xMax]) - $margin}]
+    set sy1 [expr {max($sy1, [$ring yMin]) + $margin}]
+    set sy2 [expr {min($sy2, [$ring yMax]) - $margin}]
+    for {set x $sx1} {$x <= $sx2} {incr x $pitch} {
+      for {set y $sy1} {$y <= $sy2} {incr y $pitch} {
         set free 1
         foreach other_via $taken {
           lassign $other_via a b c d
@@ -212,13 +317,13 @@ proc link_pad {pad_name} {
       }
     }
   }
-  return [list $layer $width $vias]
+  return [list $layer $widths $vias]
 }
 
 # Join the rings to the core supply pads
 foreach pad {pad_vdd_west pad_vss_west pad_vdd_north pad_vss_north pad_vdd_south pad_vss_south} {
-  lassign [link_pad $pad] layer width vias
-  puts [format "linked %s on %s, %.1f um wide, with %d vias" $pad $layer $width $vias]
+  lassign [link_pad $pad] layer widths vias
+  puts [format "linked %s on %s, straps %s um wide, with %d vias" $pad $layer [join $widths " and "] $vias]
 }
 
 # Check the supplies
