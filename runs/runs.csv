@@ -87,3 +87,6 @@ fp_36b,working tree (cycle count on whole samples),make check-floorplan at 6 thr
 bench_36,working tree equal to 851bb24,make bench (lock design bench) at 4 cores,,,,,,,"17 of 17 bench items pass with the extended switch_burst"
 bench_old36,ae1d61d RTL with the vectors and testbench of 851bb24,make bench at 4 cores,,,,,,,"fails switch_burst: channel 0 line 1 after the restart at source line 119, got 0x0041 expected 0x00f0; see runs/release_13_repairs.rst"
 ci_36c,e1cec12,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 555 s"
+ci_36d,1f9ddd8,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 633 s"
+strap_head,1f9ddd8 grid stage (4_pdn) streamed to GDS with pads and SRAMs,scripts/check_strap_drc.py on the six pad windows (both kit decks),,,,,,,"FAIL: one marker on each strap, Slt.c.M5 at (337.830, 1408.000), Slt.c.TM1 at (923.830, 338.640) and (1383.130, 2383.160), Slt.c.TM2 at (325.080, 1314.000), (838.000, 325.890) and (1303.000, 2395.910) um; no other marker inside"
+strap_split,257e89c grid stage (4_pdn) streamed to GDS with pads and SRAMs,scripts/check_strap_drc.py on the six pad windows (both kit decks),,,,,,,"pass: 0 markers inside, 1079 to 1644 cut-edge markers a window; a first form with the gap at the middle left TM1.b (0.03 um notch beside a core stripe) at the south VSS join"
