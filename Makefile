@@ -333,10 +333,11 @@ check-antenna-fault:
 	@echo "pass check_antenna passes a net with its diffusion joined on Metal1"
 
 # DRC of the supply pad joins with both of the kit's decks
-# The sign-off run's DRC leaves the kit's second deck (sg13g2_maximal.drc) out on a chip of this size,
-# and only that deck holds the slit rules (Slt.c). scripts/strap_windows.tcl writes a window around
-# each core supply pad's straps from the final database, and scripts/check_strap_drc.py runs both
-# decks on each window clipped out of the GDS that sign-off reads.
+# Only the kit's second deck (sg13g2_maximal.drc) holds the slit rules (Slt.c). The sign-off command
+# leaves it out with --release on a chip of this size and holds the pad cells as black boxes.
+# scripts/strap_windows.tcl writes a window around each core supply pad's straps from the final
+# database, and scripts/check_strap_drc.py runs both decks on each window clipped out of the GDS that
+# sign-off reads, with the cells' own layout.
 STRAP_DRC_OUT = build/strap_drc
 STRAP_DRC_RUN = $(PYTHON_EXE) scripts/check_strap_drc.py --threads $(NUM_CORES)
 .PHONY: check-strap-drc check-strap-drc-fault

@@ -322,16 +322,17 @@ column.
        marker. No repair has run.
    * - C16
      - Each core supply pad was joined to its ring by one strap up to 40 um wide, on Metal5,
-       TopMetal1 or TopMetal2. The kit's second deck (sg13g2_maximal.drc) requires a slit in
-       metal wider than 30 um in both directions (rule Slt.c), and the sign-off run's DRC leaves
-       that deck out on a chip of this size. The GDS of commit 1f9ddd8's build breaks Slt.c.M5
-       once, Slt.c.TM1 twice and Slt.c.TM2 three times, one marker on each of the six straps.
+       TopMetal1 or TopMetal2. The kit's extra rules (sg13g2_maximal.drc) require a slit in
+       metal wider than 30 um in both directions (rule Slt.c). The sign-off configuration had
+       turned the extra rules off (``extra_rules = false``), and ``--release`` leaves them out on
+       a chip of this size. The GDS of commit 1f9ddd8's build breaks Slt.c.M5 once, Slt.c.TM1
+       twice and Slt.c.TM2 three times, one marker on each of the six straps.
      - serious
      - The grid stage lays each join as two straps of at most 26 um with a gap of 4 um, placed
-       where no shape of the pad's own net on that layer enters it. ``make check-strap-drc``
-       clips a window around each pad's straps out of the GDS and runs both of the kit's decks on
-       it, in ``make signoff``; ``make check-strap-drc-fault`` shows it failing a 40 um strap, in
-       CI.
+       where no shape of the pad's own net on that layer enters it. The sign-off configuration
+       turns the extra rules on for the whole chip. ``make check-strap-drc`` clips a window around
+       each pad's straps out of the GDS and runs both of the kit's decks on it, in ``make
+       signoff``; ``make check-strap-drc-fault`` shows it failing a 40 um strap, in CI.
      - On the grid stage's layout streamed to GDS, the check finds the six Slt.c markers with
        the single straps and none with the split ones. The routed chip's run is release_14 (runs,
        "Release 1.4 run"), not run yet.

@@ -667,10 +667,11 @@ Power
 A core ring on TopMetal1 and TopMetal2 is joined to the three core supply pairs (west, north and
 south). Each pad's join spans up to 40 um between the other net's stripes and is laid as two
 straps of at most 26 um with a gap of 4 um, because the kit requires a slit in Metal1 to TopMetal2
-wider than 30 um in both directions (rule Slt.c, in the kit's second deck, which the sign-off run
-leaves out on a chip of this size). No shape of the pad's own net on the strap layer enters the
-gap. ``make check-strap-drc`` runs both of the kit's decks on a window around each pad's straps,
-clipped out of the final GDS. A TopMetal1 and TopMetal2 mesh covers the core, and Metal1 rails feed the rows. Each
+wider than 30 um in both directions (rule Slt.c, in the kit's extra rules). No shape of the pad's
+own net on the strap layer enters the gap. The sign-off run's DRC takes the extra rules on the
+whole chip (``extra_rules`` in signoff/amudarya.toml), except with ``--release``, which leaves them
+out on a chip of this size. ``make check-strap-drc`` runs both of the kit's decks on a window around
+each pad's straps, clipped out of the final GDS with the pad cells' own layout. A TopMetal1 and TopMetal2 mesh covers the core, and Metal1 rails feed the rows. Each
 SRAM's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 lines 2.81 um wide at 5.62 um
 pitch. On an upright SRAM they run horizontally, so its grid lays Metal5 straps along those lines
 and crosses them with TopMetal1. On a lying SRAM they run up the macro, and three pairs of 6 um

@@ -90,3 +90,4 @@ ci_36c,e1cec12,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8
 ci_36d,1f9ddd8,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8 passed, 0 failed, 633 s"
 strap_head,1f9ddd8 grid stage (4_pdn) streamed to GDS with pads and SRAMs,scripts/check_strap_drc.py on the six pad windows (both kit decks),,,,,,,"FAIL: one marker on each strap, Slt.c.M5 at (337.830, 1408.000), Slt.c.TM1 at (923.830, 338.640) and (1383.130, 2383.160), Slt.c.TM2 at (325.080, 1314.000), (838.000, 325.890) and (1303.000, 2395.910) um; no other marker inside"
 strap_split,257e89c grid stage (4_pdn) streamed to GDS with pads and SRAMs,scripts/check_strap_drc.py on the six pad windows (both kit decks),,,,,,,"pass: 0 markers inside, 1079 to 1644 cut-edge markers a window; a first form with the gap at the middle left TM1.b (0.03 um notch beside a core stripe) at the south VSS join"
+ci_39a,257e89c,.ci/run on a clean clone under env -i with an empty HOME (niced beside release_14),,,,,,,"9 passed, 0 failed, 537 s; check-strap-drc-fault passes (40 um strap fails on Slt.c.TM2, two 18 um straps pass); floorplan check passes"

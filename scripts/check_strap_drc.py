@@ -1,11 +1,13 @@
 """DRC of the supply pad joins with both of the kit's decks.
 
-The sign-off run's DRC reads the whole GDS with the kit's main deck (ihp-sg13g2.drc) and, on a chip
-of this size, leaves out the kit's second deck (sg13g2_maximal.drc). Only the second deck holds the
-slit rules Slt.c: Metal1 to TopMetal2 may be no wider than 30 um in both directions without a slit.
-The chip's widest metal is where each core supply pad is joined to its ring. This check clips each
-such window (scripts/strap_windows.tcl) out of the GDS, flattens it and runs the kit's run_drc.py on
-it with both decks and every table but density, whose figures mean nothing on a clip.
+Only the kit's second deck (sg13g2_maximal.drc) holds the slit rules Slt.c: Metal1 to TopMetal2 may
+be no wider than 30 um in both directions without a slit. The sign-off command runs that deck with
+the main one (ihp-sg13g2.drc) on the whole chip, except with --release, which leaves it out on a chip
+of this size, and it holds the kit's pad cells and SRAMs as black boxes. The chip's widest metal is
+where each core supply pad is joined to its ring, across the pad cell's own rails. This check clips
+each such window (scripts/strap_windows.tcl) out of the GDS with every cell's own layout, flattens
+it and runs the kit's run_drc.py on it with both decks and every table but density, whose figures
+mean nothing on a clip.
 
 Cutting the layout at a window's edge makes faults of its own: cut vias, wires and cells. A marker
 that lies wholly within BAND um (2 by default) of the window's edge is counted as such an edge

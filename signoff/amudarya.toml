@@ -52,10 +52,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each joins two clock domains on a scan chain, where the tree changes"
 
-# The extra rules run for over an hour on this die, so they are left out as at a release of over
-# 10,000 cells. The command prints this on every run.
+# The kit's extra rules (sg13g2_maximal.drc) run on the whole chip in every run but --release, which
+# leaves them out over 10,000 cells. Only they hold the slit rules (Slt.c) among others; they take
+# over an hour on this die.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Clock-domain crossings (plan, "Clocks and resets"; interface, "Ring")
 # Synthesis shares the Gray pointer's top bit with write_count[2], so both names stand for it.
