@@ -319,7 +319,7 @@ column.
      - Not chosen yet. A diode joined on Metal2 at each SRAM address pin, or a larger margin on
        the nets into SRAM pins, would cover it.
      - Open. Run release_13 (runs, "Release 1.3 run"): 12 markers on that one gate, no other
-       marker. No repair has run.
+       marker. Run release_14 (runs, "Release 1.4 run"): the same 12 markers. No repair has run.
    * - C16
      - Each core supply pad was joined to its ring by one strap up to 40 um wide, on Metal5,
        TopMetal1 or TopMetal2. The kit's extra rules (sg13g2_maximal.drc) require a slit in
@@ -334,8 +334,9 @@ column.
        each pad's straps out of the GDS and runs both of the kit's decks on it, in ``make
        signoff``; ``make check-strap-drc-fault`` shows it failing a 40 um strap, in CI.
      - On the grid stage's layout streamed to GDS, the check finds the six Slt.c markers with
-       the single straps and none with the split ones. The routed chip's run is release_14 (runs,
-       "Release 1.4 run"), not run yet.
+       the single straps and none with the split ones. Run release_14 (runs, "Release 1.4
+       run"): the sign-off DRC with the extra rules on the whole chip finds no marker, and the
+       strap check finds none inside its six windows.
    * - F1
      - A head switch of 2 to 6 samples between a sync edge and its burst: E is timed on the old
        time base and the burst on the new one, and the burst refinement moves T to the nearest

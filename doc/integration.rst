@@ -38,8 +38,9 @@ The chip has a core supply and a pad ring supply, each on three pad pairs.
      -
 
 The three core supply pairs feed a core ring on TopMetal1 and TopMetal2, and the core grid is
-judged with the supply pads as its only sources. In sign-off run release_13 the static drop was
-0.75% (9.0 mV) against a limit of 3% (runs, "Release 1.3 run").
+judged with the supply pads as its only sources. Each pad joins the ring by two straps of at most
+26 um, which the kit's slit rule (Slt.c) allows without slits. In sign-off run release_14 the
+static drop was 0.76% (9.17 mV) against a limit of 3% (runs, "Release 1.4 run").
 
 Power-up and reset
 ------------------
@@ -264,7 +265,7 @@ A bit set up at ``scan_in[i]`` for a rising edge appears at ``scan_out[i]`` afte
 rising edges as chain i is long. The lockup latches (``sg13g2_dllrq_1``) are transparent while the clock of the
 launching domain is low, so the next domain's registers can take their clock later without a hold
 race. The falling-edge register behind ``out_clk`` is held out of the chains. These lengths are the
-ones the scan shift check measured on the final netlist of the database of run release_13. It shifts
+ones the scan shift check measured on the final netlist of the database of run release_14. It shifts
 a lone one, a lone zero and a pseudo-random run through both chains, in a four-state and a two-state
 simulation. The check holds ``rst_n`` low with ``test_mode`` and ``scan_en`` high, releases it and
 then shifts, and you can use the same order on the tester. The tester timing in scan shift is given
@@ -273,7 +274,7 @@ in the pinout (section "Board timing").
 Power
 -----
 
-Sign-off run release_13 puts the chip at 66.55 mW in the functional mode at the typical corner
+Sign-off run release_14 puts the chip at 66.55 mW in the functional mode at the typical corner
 (1.2 V core, 3.3 V pad ring, 25 °C). The activity comes from the bench run ``workload`` (four
 channels at the nominal rate, 1.13 ms of operation) simulated on the final netlist without cell
 delays. The outputs are loaded by 10 pF each.
@@ -284,11 +285,11 @@ delays. The outputs are loaded by 10 pF each.
    * - Part
      - Power (mW)
    * - Clock network
-     - 15.51
+     - 15.50
    * - Registers
      - 20.75
    * - Combinational logic
-     - 6.31
+     - 6.32
    * - SRAMs
      - 1.85
    * - Pads
@@ -312,8 +313,11 @@ antenna check clean. Release 1.2 (run release_12; runs, "Release 1.2 run") repai
 after a head switch between a sync edge and its burst and ends SIGNOFF PASS with the strict
 antenna check clean. Release 1.3 (run release_13; runs, "Release 1.3 run") repairs the period
 taken after a head switch on the second line after a restart and ends SIGNOFF PASS, but the
-strict antenna check marks one gate inside an SRAM; the figures in these notes and the board
-timing in the pinout come from it.
+strict antenna check marks one gate inside an SRAM. Release 1.4 (run release_14; runs, "Release
+1.4 run") lays each core supply pad's join as two straps, so that the kit's slit rule holds, and
+runs the kit's extra DRC rules on the whole chip; it ends SIGNOFF PASS, and the strict antenna
+check marks the same gate. The figures in these notes and the board timing in the pinout come from
+it. Releases 1.0 to 1.3 lay each join as one strap up to 40 um wide, which breaks the slit rule.
 
 These were not checked, by the project or by the sign-off run:
 
@@ -332,8 +336,11 @@ These were not checked, by the project or by the sign-off run:
   ``scan_en`` are not timed, because the shift constraints hold ``scan_en`` high. The netlist was
   proved equivalent to the RTL only with ``scan_en`` and ``test_mode`` low.
 * The sign-off antenna check does not judge the inputs of the bond pads and the output cells, whose
-  LEF has no antenna figures. The project's strict antenna check on the GDS of release_13 finds 12
+  LEF has no antenna figures. The project's strict antenna check on the GDS of release_14 finds 12
   markers on one gate inside the SRAM of ``u_replace_store_3``, next to its ``A_ADDR[6]`` and
-  ``A_ADDR[7]`` pins, and none elsewhere (runs, "Release 1.3 run"). This is open. Every net
-  stands at most at 89.5% of its limit on the LEF figures. The kit's extra DRC rules were not
-  run.
+  ``A_ADDR[7]`` pins, and none elsewhere (runs, "Release 1.4 run"). This is open. Every net
+  stands at most at 88.7% of its limit on the LEF figures.
+* The sign-off DRC ran the kit's extra rules on the whole chip in release_14, with the kit's cells
+  as black boxes. ``signoff run --release`` leaves the extra rules out on a chip of this size. The
+  kit's two decks were run on the cells' own layout only in the six windows around the pad joins
+  (``make check-strap-drc``).

@@ -661,6 +661,9 @@ steps by E(1) − T(0), and L after it is corrected by the cycle count of T(2) (
 and acquisition", "Profile"). The test failed on release 1.2's RTL, and the chip is laid out again
 from synthesis on the frozen outline, pins, SRAMs and clocks.
 
+Release 1.4 changes no RTL. It lays each core supply pad's join to the ring as two straps (design
+review, row C16; "Power"), and the chip is laid out again from synthesis.
+
 Power
 ~~~~~
 
@@ -705,8 +708,8 @@ The trees are therefore built of ``sg13g2_buf_4`` at the leaves (8 flops, about 
 ``sg13g2_buf_2`` put clk_core's insertion over the 3.5 ns limit, a ``buf_4`` trunk reached
 3.45 ns, and repeaters 300 um apart left a spread of 0.76 ns that the balancing could not close
 (runs, "Power attempts"). The balancing removes the delay cells that a later round leaves driving
-nothing. In release 1.3 the clock network takes 15.51 mW of the chip's 66.55 mW (run
-release_13).
+nothing. In release 1.4 the clock network takes 15.50 mW of the chip's 66.55 mW (run
+release_14).
 
 Implementation as built
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -756,13 +759,13 @@ inputs changes.
   squares outside the placed cells by a denser pattern, and replaces its Metal2 to Metal5 squares
   outside the SRAMs and pads by shapes fitted between the routed wires.
 
-On the release build of release 1.3 (run release_13; runs, "Release 1.3 run") placement held
+On the release build of release 1.4 (run release_14; runs, "Release 1.4 run") placement held
 51,839 cells at 55.99%, and the clock trees, repair, the ECO stages and the antenna diodes brought
-the chip to 56,419 cells and 1,051,176 um² of standard cells, 58.81% of the core with the SRAMs.
+the chip to 56,423 cells and 1,051,191 um² of standard cells, 58.81% of the core with the SRAMs.
 Its 1,314 hold cells take 2.04% of the standard-cell area. On the routed parasitics at the slow
-corner the trees reach their sinks 1.968 to 2.357 ns (clk_core), 1.862 to 2.336 ns (clk_adc) and
+corner the trees reach their sinks 1.977 to 2.366 ns (clk_core), 1.861 to 2.336 ns (clk_adc) and
 1.095 to 1.113 ns (cfg_clk) after the pads. The tree stage split the cfg_clk root buffer's 16
-loads, and those of the four dropout hold clocks, into 2 groups of 8. The ECO stage delayed 30
+loads, and those of the four dropout hold clocks, into 2 groups of 8. The ECO stage delayed 32
 endpoints for hold in the functional mode and 3 in the shift mode, and stage ``late`` delayed 4
 and 2 more.
 
@@ -862,7 +865,7 @@ produces the expected output words of each channel. A composite-video generator 
 input channels (sync, burst, wow and flutter, head switches, line-rate error, dropouts, the
 vertical interval). The self-checking testbench (``tb/``) drives the chip's pins from those
 vectors, sorts the output words by channel and compares every line, and checks the ring, the
-resets and the output clock phase. Its runs take 53 seconds together in run release_13. The run
+resets and the output clock phase. Its runs take 43 seconds together in run release_14. The run
 ``workload`` prints ``FIGURE samples_per_cycle`` (sample words over core cycles across whole
 lines, at least 0.487) and gives the activity for power. Unit benches outside the sign-off bench
 measure the position-to-output latency, show the one-cycle position update, and time lines that

@@ -91,3 +91,5 @@ ci_36d,1f9ddd8,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"8
 strap_head,1f9ddd8 grid stage (4_pdn) streamed to GDS with pads and SRAMs,scripts/check_strap_drc.py on the six pad windows (both kit decks),,,,,,,"FAIL: one marker on each strap, Slt.c.M5 at (337.830, 1408.000), Slt.c.TM1 at (923.830, 338.640) and (1383.130, 2383.160), Slt.c.TM2 at (325.080, 1314.000), (838.000, 325.890) and (1303.000, 2395.910) um; no other marker inside"
 strap_split,257e89c grid stage (4_pdn) streamed to GDS with pads and SRAMs,scripts/check_strap_drc.py on the six pad windows (both kit decks),,,,,,,"pass: 0 markers inside, 1079 to 1644 cut-edge markers a window; a first form with the gap at the middle left TM1.b (0.03 um notch beside a core stripe) at the south VSS join"
 ci_39a,257e89c,.ci/run on a clean clone under env -i with an empty HOME (niced beside release_14),,,,,,,"9 passed, 0 failed, 537 s; check-strap-drc-fault passes (40 um strap fails on Slt.c.TM2, two 18 um straps pass); floorplan check passes"
+release_14,257e89c (clone moved to 8d7135c during routing; no flow input differs),make signoff from a fresh clone with build/ empty (NUM_CORES=12; sign-off -j 6 with the kit's extra rules; strict antenna check beside it),+0.426,0,+0.022 fast (shift),0,0,1051191,"SIGNOFF PASS amudarya: 28 passed, DRC with the extra rules 0 markers (2,919 s); check-strap-drc passes (6 windows, 0 markers inside); every other project script passes (check-tree clk_core skew 0.389 ns and insertion 2.366 ns, hold cells 2.04%, check-em worst 41.4%, scan shift, reset, pinout, handoff 12 checks), strict antenna check FAILED with the same 12 markers on one gate inside the SRAM of u_replace_store_3 as release_13 (exit status 2); power 66.55 mW; 2 h 3 min; see runs/release_14.rst"
+release_14r,257e89c (configuration of 8d7135c),signoff run --release on the release_14 build (-j 12),+0.426,0,+0.022 fast (shift),0,0,1051191,"SIGNOFF PASS: 29 passed (record 17 of 17); the extra DRC rules left out, as the command does at a release over 10,000 cells; 25 minutes; see runs/release_14.rst"

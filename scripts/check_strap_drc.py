@@ -9,10 +9,13 @@ each such window (scripts/strap_windows.tcl) out of the GDS with every cell's ow
 it and runs the kit's run_drc.py on it with both decks and every table but density, whose figures
 mean nothing on a clip.
 
-Cutting the layout at a window's edge makes faults of its own: cut vias, wires and cells. A marker
-that lies wholly within BAND um (2 by default) of the window's edge is counted as such an edge
-marker and listed by rule; every other marker fails the check. The windows reach 40 um past the
-straps, so a fault of the straps or their joins lies far inside.
+Cutting the layout at a window's edge makes faults of its own: cut vias, wires, cells and fill. A
+marker that lies wholly within BAND um (5 by default) of the window's edge is counted as such an
+edge marker and listed by rule; every other marker fails the check. A shape cut at the edge breaks
+a width rule only where less than that width remains, so such a marker lies no deeper than the
+rule's width. On the six windows of run release_14's GDS the edge markers reach at most 4.45 um in:
+TopMetal1 and TopMetal2 fill squares cut under their 5 um minimum width (TM1Fil.a, TM2Fil.a). The
+windows reach 40 um past the straps, so a fault of the straps or their joins lies far inside.
 
 The check fails on any marker inside a window; on a window file that is missing, empty or has a line
 it cannot read; on a run that times out, writes no merged report or leaves a deck's log without its

@@ -35,14 +35,40 @@ release_11r, 31 min) ends `SIGNOFF PASS amudarya: 29 passed`. At commit 105c918 
 held only two of the project's own rows (tree skew and antenna margin), which the command does not
 count; the run's scripts meet both, and the list is empty from the commit that records the run.
 
+**Release 1.4 is the build of commit 257e89c, and one item of it is open:** one `make signoff`
+from a fresh clone with `build/` empty (run release_14, runs/release_14.rst, 2 h 3 min) ends
+`SIGNOFF PASS amudarya: 28 passed`, with the kit's extra DRC rules run on the whole chip (no
+marker), and every project script passes except the strict antenna check of the GDS, which finds
+the same 12 markers on one gate inside the SRAM of `u_replace_store_3` as release 1.3
+(signoff/pending, row `antenna_strict`, and doc/design_review.rst, row C15). The clone was moved
+to commit 8d7135c during routing; the two commits differ in no input of a flow stage, and the
+sign-off step ran 8d7135c's configuration. `signoff run --release` on the same build (run
+release_14r, 25 min) ends `SIGNOFF PASS amudarya: 29 passed`; it leaves the extra rules out, as
+the command does at a release of over 10,000 cells.
+
+Release 1.4 changes only the joins of the core supply pads to the core ring (doc/design_review.rst,
+row C16). Each join had been one strap up to 40 um wide, which breaks the kit's slit rule Slt.c
+(metal wider than 30 um in both directions needs a slit) once on each of the six straps: Slt.c.M5
+once, Slt.c.TM1 twice and Slt.c.TM2 three times in the GDS of commit 1f9ddd8's build, and the same
+six on that commit's grid stage under the strap check. Only the kit's extra rules hold Slt.c, and the sign-off configuration
+had turned them off. Each join is now two straps of at most 26 um with a gap of 4 um; the sign-off
+run takes the extra rules again (`extra_rules = true`; `--release` still leaves them out on a chip
+of this size, as the command does over 10,000 cells); and `make check-strap-drc` runs both of the
+kit's decks on a window around each join, clipped out of the GDS with the pad cells' own layout.
+Every release before 1.4 laid the same single straps (flow/pdn.tcl did not change from commit
+89025ae to 1f9ddd8), so their GDS files break Slt.c in the same way; the check was run on the grid
+stage of commit 1f9ddd8 only. No release has passed every check: release 1.4 fails the strict
+antenna check, and releases 1.0.1 to 1.2 pass it but break Slt.c.
+
 **Release 1.3 is the build of commit 851bb24, and one item of it is open:** one `make signoff`
 from a fresh clone with `build/` empty (run release_13, runs/release_13.rst, 2 h 9 min) ends
 `SIGNOFF PASS amudarya: 28 passed`, and every project script passes except the strict antenna
 check of the GDS. That check finds 12 markers on one gate inside the SRAM of `u_replace_store_3`,
 next to its `A_ADDR[6]` and `A_ADDR[7]` pins, so the target exits 2 (signoff/pending, row
 `antenna_strict`, and doc/design_review.rst, row C15). `signoff run --release` on the same build
-(run release_13r, 32 min) ends `SIGNOFF PASS amudarya: 29 passed`. Release 1.2 is the last layout
-with every check passing, and its RTL has the defect that release 1.3 repairs.
+(run release_13r, 32 min) ends `SIGNOFF PASS amudarya: 29 passed`. Its GDS breaks rule Slt.c on
+the six pad straps, which the sign-off configuration of that commit did not check (release 1.4,
+above).
 
 Release 1.3 repairs one more failing case (doc/design_review.rst, row F6): a head switch between
 the sync edge and the burst of the second line after a restart of the channel, so that T(1) is
@@ -82,14 +108,15 @@ put `sg13g2_buf_4` in front of a gate pin that a diode pass leaves unchanged (co
 antenna limit; release_11 has 0.443 ns and 88.5% (runs/release_11_repairs.rst, "Full flow with the
 tree and antenna changes", and runs/release_11.rst).
 
-One target is open: the strict antenna check of release_13 (above). Listed and not changed:
+One target is open: the strict antenna check of release_14 (above), with the same markers as
+release_13. Listed and not changed:
 `scan_out[1]`, which follows a busy flop in the functional mode, the gated clock branches rooted
 in `sg13g2_buf_16` (1.6 and 4.5 mW in candidate cand1, runs/power_attempts.rst), and the two
 weaknesses that the plan states under "Verification": a hue error of up to about 13 degrees in the first 16 lines after a datapath
 reset while the SCH average settles, and a split T(1) in the lines after an abrupt change of tape
 speed, whose step then carries the same lag (up to about a sample in the model). Placement holds
 55.99% of the core against the project's band of 50 to 56%, with about 260 um² to spare
-(runs/release_13_repairs.rst). The bench's runs take 53 s together in release_13, over the 40 s
+(runs/release_13_repairs.rst). The bench's runs take 43 s together in release_14, over the 40 s
 that the sign-off command notes as slowing gate simulation and mutants.
 
 | Release | Commit that builds it | Release run | Verdict | Strict antenna check |
@@ -99,8 +126,10 @@ that the sign-off command notes as slowing gate simulation and mutants.
 | 1.1 | 105c918 | release_11, `--release` as release_11r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
 | 1.2 | 31b887b | release_12, `--release` as release_12r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
 | 1.3 | 851bb24 | release_13, `--release` as release_13r | SIGNOFF PASS, 28 passed; `--release` 29 passed | 12 markers on one gate inside an SRAM, fails (open) |
+| 1.4 | 257e89c (sign-off configuration of 8d7135c) | release_14, `--release` as release_14r | SIGNOFF PASS, 28 passed, extra DRC rules on; `--release` 29 passed | the same 12 markers, fails (open) |
 
-Each release is rebuilt with `git checkout <commit>` and `make signoff` with `build/` empty.
+Releases 1.0 to 1.3 were signed off with the kit's extra DRC rules off, and their pad straps break
+rule Slt.c (above). Each release is rebuilt with `git checkout <commit>` and `make signoff` with `build/` empty.
 No ECO script or patch is tied to one layout: the ECO stage and stage `late` repair whatever the
 routed database needs, in every build, so nothing is kept aside for an earlier layout.
 
@@ -114,35 +143,37 @@ steps run at 6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.48739 | release_13, bench run workload |
+| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.48739 | release_14, bench run workload |
 | Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 851bb24 (ci_36a) |
 | Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 851bb24 (ci_36a) |
-| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 42,579 logic cells and 54,902 in all synthesized; 56,419 placed after the ECO stages | release_13 |
-| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_13 |
-| Utilization | 53% at the floorplan | 54.08% at the floorplan, 55.99% at placement (project band 50 to 56%), 58.81% after the ECO stages | floorplan and placement reports, release_13 |
-| Setup, every mode and corner, extracted, 5% OCV | met | +0.420 ns (functional mode, slow corner) | release_13 |
-| Hold, every mode and corner | met | +0.028 ns (functional mode, fast corner) | release_13 |
-| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_13 |
-| Port-register skew | 3% of the period | clk_adc 0.379 ns against 1.048 | release_13 |
-| Slew, capacitance and fanout | Liberty limits | none over | release_13 |
-| Insertion delay from each clock pad | at most 3.5 ns | 2.357 (clk_core), 2.336 (clk_adc), 1.113 ns (cfg_clk) | `make check-tree` in release_13 |
-| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.388 ns clk_core, 0.474 ns clk_adc, 0.018 ns cfg_clk | `make check-tree` in release_13 |
-| Hold buffers | under 10% of standard-cell area | 2.04% | `make check-tree` in release_13 |
-| Static IR drop | 3% per rail, fed from the pads | 0.75% at worst (9.0 mV) | release_13 |
-| DC electromigration | technology LEF limits | worst 58.8% (VSS TopVia1) | `make check-em` in release_13 |
-| Scan shift | every chain | chains of 4,473 and 4,474 cycles shift exactly | `make check-scan-shift` in release_13 |
-| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_13 |
-| Antenna | no violation | none; every net at most 89.5% of its limit | release_13 |
-| Antenna, strict deck on the GDS, pad inputs included | no marker | open: 12 markers on one gate inside the SRAM of `u_replace_store_3` (none in release_12; release 1.0: 18 markers on 4 gates, release_3) | release_13, `make check-antenna` |
-| Routing | no short, signals on Metal1 to Metal5 | passes | release_13 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_13 |
-| DRC | no marker, density rules on | none; the kit's extra rules are off, as the command prints | release_13 |
-| LVS | match | matches | release_13 |
-| Power | at most 70.0 mW from release 1.1 on | 66.55 mW (functional mode, typical corner, workload activity); 91.04 in release 1.0.1 | release_13 |
+| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 42,579 logic cells and 54,902 in all synthesized; 56,423 placed after the ECO stages | release_14 |
+| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_14 |
+| Utilization | 53% at the floorplan | 54.08% at the floorplan, 55.99% at placement (project band 50 to 56%), 58.81% after the ECO stages | floorplan and placement reports, release_14 |
+| Setup, every mode and corner, extracted, 5% OCV | met | +0.426 ns (functional mode, slow corner) | release_14 |
+| Hold, every mode and corner | met | +0.022 ns (shift mode, fast corner) | release_14 |
+| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_14 |
+| Port-register skew | 3% of the period | clk_adc 0.378 ns against 1.048 | release_14 |
+| Slew, capacitance and fanout | Liberty limits | none over | release_14 |
+| Insertion delay from each clock pad | at most 3.5 ns | 2.366 (clk_core), 2.336 (clk_adc), 1.113 ns (cfg_clk) | `make check-tree` in release_14 |
+| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.389 ns clk_core, 0.474 ns clk_adc, 0.018 ns cfg_clk | `make check-tree` in release_14 |
+| Hold buffers | under 10% of standard-cell area | 2.04% | `make check-tree` in release_14 |
+| Static IR drop | 3% per rail, fed from the pads | 0.76% at worst (9.17 mV) | release_14 |
+| DC electromigration | technology LEF limits | worst 41.4% (VSS TopVia1) | `make check-em` in release_14 |
+| Scan shift | every chain | chains of 4,473 and 4,474 cycles shift exactly | `make check-scan-shift` in release_14 |
+| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_14 |
+| Antenna | no violation | none; every net at most 88.7% of its limit after stage late | release_14 |
+| Antenna, strict deck on the GDS, pad inputs included | no marker | open: 12 markers on one gate inside the SRAM of `u_replace_store_3`, as in release_13 (none in release_12; release 1.0: 18 markers on 4 gates, release_3) | release_14, `make check-antenna` |
+| Routing | no short, signals on Metal1 to Metal5 | passes | release_14 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_14 |
+| DRC | no marker, density rules on | none, with the kit's main deck, density and extra rules on the whole chip (the kit's cells as black boxes) | release_14 |
+| DRC of the six pad joins, both of the kit's decks on the cells' own layout | no marker | none inside the windows | release_14, `make check-strap-drc` |
+| LVS | match | matches | release_14 |
+| Power | at most 70.0 mW from release 1.1 on | 66.55 mW (functional mode, typical corner, workload activity); 91.04 in release 1.0.1 | release_14 |
 
-Rows naming release_13 come from the flow, testbench and layout of commit 851bb24, built from a
-fresh clone in one `make signoff`. doc/integration.rst quotes release_13's power breakdown and
-drop. The picture is the database of stage `late` of release_13 (drawn with flow/image.tcl, as
+Rows naming release_14 come from the flow, testbench and layout of commit 257e89c, built from a
+fresh clone in one `make signoff` whose sign-off step ran the configuration of commit 8d7135c.
+doc/integration.rst quotes release_14's power breakdown and drop. The picture is the database of
+stage `late` of release_14 (drawn with flow/image.tcl, as
 `make layout-picture` does). CI takes 10 to 30 minutes on these machines (559 s at commit
 f75c5d7 on the earlier one; 1,515 s at commit eb7186e on this one, beside the release_101 run).
 
@@ -154,7 +185,7 @@ project's sign-off. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, testbench, mutants and coverage, the model check, unit benches, the four-state reset simulation, the strict antenna check's two cases, the antenna report reader's three cases, the flow through placement with its checks, and the early sign-off run on the placed database |
+| `make ci` | the test command: sign-off of lock, design, testbench, mutants and coverage, the model check, unit benches, the four-state reset simulation, the strict antenna check's two cases, the antenna report reader's three cases, the strap DRC check's two cases, the flow through placement with its checks, and the early sign-off run on the placed database |
 | `make vectors` | regenerates the bench vectors in tests/cases from the model |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one flow stage each, each saving its database under build/flow; `make final` also streams the GDS with seal ring and fill |
 | `make check-tree` | insertion delay, skew and hold-buffer area of the clock tree |
@@ -162,6 +193,7 @@ project's sign-off. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make power-measure` | power by unit, the clock trees by level and each register bank's load rate in the bench run `workload`, on a signed-off build (`POWER_BUILD`) |
 | `make check-em` | DC current density on the supply grid from the sign-off run's current files |
 | `make check-antenna` | the kit's antenna deck, made strict at run time, on the GDS that sign-off reads (nets into the pads included); `make check-antenna-fault` shows it failing on a bad net |
+| `make check-strap-drc` | both of the kit's DRC decks (the main one and the extra rules) on a window around each core supply pad's join to the ring, clipped out of the GDS that sign-off reads with the cells' own layout; `make check-strap-drc-fault` shows it failing on a strap 40 um wide |
 | `make check-antenna-report` | reads a written `check_antennas -verbose` report as the routed stages do for their highest antenna ratio, and shows the reader failing on an unreadable and an empty one |
 | `make check-scan-shift` | shifts patterns through both scan chains of the final netlist |
 | `make check-reset` | the four-state reset simulation |
