@@ -94,3 +94,5 @@ ci_39a,257e89c,.ci/run on a clean clone under env -i with an empty HOME (niced b
 release_14,257e89c (clone moved to 8d7135c during routing; no flow input differs),make signoff from a fresh clone with build/ empty (NUM_CORES=12; sign-off -j 6 with the kit's extra rules; strict antenna check beside it),+0.426,0,+0.022 fast (shift),0,0,1051191,"SIGNOFF PASS amudarya: 28 passed, DRC with the extra rules 0 markers (2,919 s); check-strap-drc passes (6 windows, 0 markers inside); every other project script passes (check-tree clk_core skew 0.389 ns and insertion 2.366 ns, hold cells 2.04%, check-em worst 41.4%, scan shift, reset, pinout, handoff 12 checks), strict antenna check FAILED with the same 12 markers on one gate inside the SRAM of u_replace_store_3 as release_13 (exit status 2); power 66.55 mW; 2 h 3 min; see runs/release_14.rst"
 release_14r,257e89c (configuration of 8d7135c),signoff run --release on the release_14 build (-j 12),+0.426,0,+0.022 fast (shift),0,0,1051191,"SIGNOFF PASS: 29 passed (record 17 of 17); the extra DRC rules left out, as the command does at a release over 10,000 cells; 25 minutes; see runs/release_14.rst"
 ci_39b,d8f165c,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"9 passed, 0 failed, 511 s"
+maximal_pdn,257e89c grid stage (4_pdn) streamed to GDS with pads and SRAMs,the kit's sg13g2_maximal.drc run directly by KLayout on the whole chip (deep mode, 2 threads),,,,,,,"stopped after 27 minutes with no rule executed yet (still deriving layers); a whole-chip run of the extra rules was then left to the sign-off command (extra_rules = true), which ran them in 2,919 s in release_14"
+ci_39c,8b7323e,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"9 passed, 0 failed, 497 s"
