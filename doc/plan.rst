@@ -215,11 +215,11 @@ keeps an average ``sch`` of d in 1/16 unit (14 bits, modulo 16,384) and a flag `
 The reference is T = E + (e >>> 4), with its address moved by the change of the integer part
 (at most 2 samples, modulo 3,072). A split reference is T = E + j instead, with
 
-j = wrap11(b − burst_last − 1024 × burst_half + (wrap14(16 × (burst_last mod 1024) − sch) >>> 4))
+j = wrap11(b − burst_last − 1024 × burst_half + r), r = wrap14(16 × (burst_last mod 1024) − sch) >>> 4
 
 taken with the values that its split test read, and its address moved likewise (at most 4
 samples). E is timed on the time base before the switch. j moves it by the burst's move since the
-last usable burst and by the refinement that burst takes against ``sch``, so T lies on the
+last usable burst and by the refinement r that burst takes against ``sch``, so T lies on the
 refined time base after the switch, to the nearest whole subcarrier cycle (8 samples). The burst
 gives the switch only modulo 8 samples, so after a switch of 4 samples or more T can lie 8
 samples from the edge's place on the new time base, with the same subcarrier phase.
@@ -265,8 +265,11 @@ P = T̂ − T_prev if R is split or the flag ``after_split`` holds, else P = R �
 ``after_split`` = 1 exactly when R is split. A predicted reference leaves ``after_split`` alone,
 and a restart clears it. An interval that ends at a split reference spans the switch, so the
 period from before the switch is kept until a measured reference follows the split one. In
-SECOND no such period is known yet, so a split R sets P = E − T_prev, where E is R's edge before
-its move j. E and T_prev = T(0) are both timed on the time base before the switch. A predicted
+SECOND no such period is known yet, so a split R sets P = E + r − T_prev, where E is R's edge
+before its move j and r the refinement in j. E and T_prev = T(0) are both timed on the time base
+before the switch, and T(0) carries the refinement of the same burst. Without r, P would also
+carry the part of a change of tape speed that ``sch`` has not yet followed, and so would a
+predicted T(2) or T(3) and the lines placed from it. A predicted
 reference issued while ``after_split`` holds is marked split, because its time is known only to
 whole subcarrier cycles (see "Profile").
 
@@ -297,7 +300,7 @@ line n = m − 1 is defined by T(n−1), T(n) and T(n+1):
 K1 = 604,127,268, K2 = 663,876, K3 = 1,327,752 and K4 = 1,208,254,536 are 2^40 divided by
 1,820, 2 × 910², 910² and 910, rounded. V0 and A are in 2^−32 sample per output sample. L, the
 interval of the last quadratic line, starts as T(1) − T(0), or as T(2) − T(1) − 2048 × c(2) if
-T(1) is split. T̂(2) is then T(1) + E(1) − T(0), and a measured T(2) lies a whole number of
+T(1) is split. T̂(2) is then T(1) + E(1) + r − T(0), and a measured T(2) lies a whole number of
 cycles from it, up to the noise of the edge. So L is the period from before the switch, whichever
 whole cycle T(1) lies off its place.
 The choice of I_sel takes the slope from the side of the jump that matches the line period before
@@ -871,7 +874,7 @@ lines, at least 0.487) and gives the activity for power. Unit benches outside th
 measure the position-to-output latency, show the one-cycle position update, and time lines that
 have the output bus to themselves at 6, 8 and 10 taps.
 
-Two weaknesses are known. The first burst after a datapath reset is timed against an edge sliced at
+One weakness is known. The first burst after a datapath reset is timed against an edge sliced at
 the SLICE register's level, before the channel's own levels are measured, and ``sch`` starts from
 it. The average then settles over about 16 lines, during which the references drift slowly. In
 those lines a line flagged by a head switch can be up to about 9 degrees off (model, head-switch
@@ -879,9 +882,3 @@ stimulus on the first line of channel 0), and a line whose burst lies under a dr
 up to 0.24 sample from the settled time base (12.9 degrees and 0.32 sample in the model, on the
 switch_burst stimulus with a dropout over the burst of source line 3). So in the first 16 lines after a
 datapath reset a line can show a hue error of up to about 13 degrees.
-
-After an abrupt change of tape speed ``sch`` follows the new burst distance over about 16 lines
-in the same way, and T(0) then carries the lag in its refinement. A split T(1) in those lines
-steps by E(1) − T(0), so a predicted T(2) and the lines placed from it can be off by that lag
-(0.89 sample and 34 degrees in the model, four lines after a change to 0.89% slow). On a tape at
-a steady speed the lag is gone.

@@ -203,7 +203,7 @@ class Measurement:
         time, unwrapped, addr = edge, candidate.edge_unwrapped, candidate.addr
         phase = error = None
         split = False
-        jump = 0
+        jump = refine = 0
         usable = (candidate.burst_clean
                   and abs(candidate.i_sum) + abs(candidate.q_sum) >= self.settings.burst_min)
         if usable:
@@ -219,7 +219,8 @@ class Measurement:
             # Move a split edge onto the new time base by the burst's move and the refinement of the
             # last usable burst
             if split:
-                jump = wrap(moved + (wrap(16 * (self.burst_last % 1024) - self.sch, 14) >> 4), 11)
+                refine = wrap(16 * (self.burst_last % 1024) - self.sch, 14) >> 4
+                jump = wrap(moved + refine, 11)
             self.burst_last = distance
             self.burst_half = 1
             self.burst_last_valid = not split
@@ -239,11 +240,11 @@ class Measurement:
         else:
             self.burst_half ^= 1
 
-        self.finished = (time, addr, unwrapped, edge, candidate.edge_unwrapped, phase, error, split)
+        self.finished = (time, addr, unwrapped, edge, candidate.edge_unwrapped, phase, error, split, refine)
 
     def conclude(self, i, events):
         # Issue the reference at the end of the hold-off
-        time, addr, unwrapped, edge, edge_unwrapped, phase, error, split = self.finished
+        time, addr, unwrapped, edge, edge_unwrapped, phase, error, split, refine = self.finished
         reference = Reference(time, addr, False, unwrapped, i)
         reference.edge = edge
         reference.phase = phase
@@ -265,9 +266,12 @@ class Measurement:
             self.state = LOCKED
             self.predicted_count = 0
             if split and second:
-                # Step a split T(1) by E - T(0), because both lie on the time base before the switch
-                step = edge - self.previous.time
-                step_unwrapped = edge_unwrapped - self.previous.unwrapped
+                # Step a split T(1) by E + r - T(0), where r is the refinement of the last usable burst
+                # against sch that its jump carries. E and T(0) lie on the time base before the switch,
+                # and with r both ends carry that burst's refinement, so the step is the line period
+                # alone, without the part of a change of tape speed that sch has not yet followed.
+                step = (edge + refine - self.previous.time) % TIME_MODULUS
+                step_unwrapped = edge_unwrapped + refine - self.previous.unwrapped
             elif split or self.after_split:
                 step = self.expected - self.previous.time
                 step_unwrapped = self.expected_unwrapped - self.previous.unwrapped

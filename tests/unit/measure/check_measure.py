@@ -57,7 +57,7 @@ def burst_offset(burst_i, burst_q, fraction):
 
 
 def finish(ch, burst_min, out):
-    shift = 0
+    shift = refine = 0
     split = False
     usable = ch.burst_clean and abs(ch.burst_i) + abs(ch.burst_q) >= burst_min
     if usable:
@@ -66,7 +66,8 @@ def finish(ch, burst_min, out):
         moved = wrap(distance - ch.burst_last - 1024 * ch.burst_half, 11)
         split = ch.burst_last_valid and abs(moved) > 384
         if split:
-            shift = wrap(moved + (wrap(16 * (ch.burst_last % 1024) - ch.sch, 14) >> 4), 11)
+            refine = wrap(16 * (ch.burst_last % 1024) - ch.sch, 14) >> 4
+            shift = wrap(moved + refine, 11)
         ch.burst_last = distance
         ch.burst_half = 1
         ch.burst_last_valid = not split
@@ -89,13 +90,14 @@ def finish(ch, burst_min, out):
     out.append(("ref", time, addr, 0, int(split), cycle))
 
     # Keep the period from before a switch until a measured edge follows it
-    # A split T(1) steps by E - T(0) instead, both timed before the switch.
+    # A split T(1) steps by E + r - T(0) instead, both timed before the switch, with r the last usable
+    # burst's refinement that its jump carries.
     if ch.state == "SEARCH":
         ch.state = "SECOND"
         step = 256 * LINE
     elif ch.state == "SECOND" and split:
         ch.state = "LOCKED"
-        step = ch.edge_time - ch.prev_time
+        step = ch.edge_time + refine - ch.prev_time
     else:
         ch.state = "LOCKED"
         step = ch.expected - ch.prev_time if split or ch.after_split else time - ch.prev_time
