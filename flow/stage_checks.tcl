@@ -150,16 +150,58 @@ proc check_routed {} {
   return $failures
 }
 
+# Return each macro input pin's own cumulative area ratio from its LEF, as master/pin
+# check_antennas leaves out the metal inside a macro behind its pin, which the LEF states as
+# ANTENNAMAXAREACAR. An SRAM address pin carries up to 70 of the limit of 200 that way. A pin with
+# figures on several layers keeps the highest, which bounds its metal on every layer.
+proc read_macro_ratios {lefs} {
+  set ratios {}
+  foreach lef $lefs {
+    set channel [open $lef]
+    set macro ""
+    set pin ""
+    set number 0
+    while {[gets $channel line] >= 0} {
+      incr number
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        MACRO { set macro [lindex $words 1] }
+        PIN { set pin [lindex $words 1] }
+        ANTENNAMAXAREACAR {
+          if {[llength $words] != 5 || ![string is double -strict [lindex $words 1]] ||
+              [lindex $words 2] ne "LAYER" || [lindex $words 4] ne ";" || $macro eq "" || $pin eq ""} {
+            close $channel
+            error "macro antenna figures: $lef line $number not understood: $line"
+          }
+          set key $macro/$pin
+          if {![dict exists $ratios $key] || [lindex $words 1] > [dict get $ratios $key]} {
+            dict set ratios $key [lindex $words 1]
+          }
+        }
+      }
+    }
+    close $channel
+  }
+  if {![dict size $ratios]} {
+    error "macro antenna figures: no ANTENNAMAXAREACAR in $lefs"
+  }
+  return $ratios
+}
+
 # Return the highest antenna ratio in a verbose check_antennas report as a fraction of its limit
 # The report gives every gate of every net with each ratio on the LEF figures and the limit that
-# applies to it. A limit of zero means that the rule does not apply on that layer. Each gate pin's
-# highest fraction is kept in ::antenna_pin_ratios for the repair loop.
-proc read_antenna_report {report} {
+# applies to it. A limit of zero means that the rule does not apply on that layer. A macro pin's
+# cumulative area ratios take its own ratio from macro_ratios (read_macro_ratios) on top. Each gate
+# pin's highest fraction is kept in ::antenna_pin_ratios for the repair loop, and without the macro's
+# own ratio in ::antenna_pin_routed_ratios.
+proc read_antenna_report {report {macro_ratios {}}} {
   set ::antenna_pin_ratios {}
+  set ::antenna_pin_routed_ratios {}
   set channel [open $report]
   set worst [list 0.0 "" "" "" ""]
   set net ""
   set pin ""
+  set inside 0.0
   set layer ""
   set ratio ""
   set ratios 0
@@ -172,12 +214,20 @@ proc read_antenna_report {report} {
           close $channel
           error "antenna report $report: limit line not understood at net $net: $line"
         }
-        if {$limit > 0 && $ratio / $limit > [lindex $worst 0]} {
-          set worst [list [expr {$ratio / $limit}] $net $pin $layer $rule]
-        }
-        if {$limit > 0 && (![dict exists $::antenna_pin_ratios $pin] ||
-                           $ratio / $limit > [dict get $::antenna_pin_ratios $pin])} {
-          dict set ::antenna_pin_ratios $pin [expr {$ratio / $limit}]
+        if {$limit > 0} {
+          set routed [expr {$ratio / $limit}]
+          if {$rule eq "Cumulative area"} {
+            set ratio [expr {$ratio + $inside}]
+          }
+          if {$ratio / $limit > [lindex $worst 0]} {
+            set worst [list [expr {$ratio / $limit}] $net $pin $layer $rule]
+          }
+          if {![dict exists $::antenna_pin_ratios $pin] || $ratio / $limit > [dict get $::antenna_pin_ratios $pin]} {
+            dict set ::antenna_pin_ratios $pin [expr {$ratio / $limit}]
+          }
+          if {![dict exists $::antenna_pin_routed_ratios $pin] || $routed > [dict get $::antenna_pin_routed_ratios $pin]} {
+            dict set ::antenna_pin_routed_ratios $pin $routed
+          }
         }
         set ratio ""
         incr ratios
@@ -193,7 +243,10 @@ proc read_antenna_report {report} {
         set pin ""
       }
       "Pin: *" {
-        set pin [lindex [split [string trim [string range $line 4 end]]] 0]
+        set words [regexp -all -inline {\S+} [string range $line 4 end]]
+        set pin [lindex $words 0]
+        set key [string trim [lindex $words 1] ()]/[string map {\\ ""} [lindex [split $pin /] end]]
+        set inside [expr {[dict exists $macro_ratios $key] ? [dict get $macro_ratios $key] : 0.0}]
       }
       "Layer: *" {
         set layer [string range $line 7 end]
@@ -214,8 +267,11 @@ proc read_antenna_report {report} {
 # Return the highest antenna ratio of the loaded database, with its net, pin, layer and rule
 # The verbose report runs to some 170 MB at the top, so it is removed once read.
 proc antenna_margin {report} {
+  if {![info exists ::antenna_macro_ratios]} {
+    set ::antenna_macro_ratios [read_macro_ratios $::env(ADDITIONAL_LEFS)]
+  }
   check_antennas -verbose -report_file $report
-  set worst [read_antenna_report $report]
+  set worst [read_antenna_report $report $::antenna_macro_ratios]
   file delete $report
   return $worst
 }
@@ -252,6 +308,7 @@ proc repair_antennas_to_margin {margin args} {
 # at 145.6% of its limit through every pass. The buffer's input, 0.315 um2 (sg13g2_buf_4) or 0.725 um2
 # (sg13g2_buf_8), takes the long wire in the gate's place and drives the gate over a short new net. The
 # new cells alone are legalised, and the changed nets lose their routes for the router to draw again.
+# The repair does not see a macro's own metal behind its pin, so such a pin gets a buffer too.
 proc buffer_antenna_pins {pins} {
   set block [ord::get_db_block]
   global_route -start_incremental
@@ -280,8 +337,8 @@ proc buffer_antenna_pins {pins} {
     set short [$iterm getNet]
     lappend changed $short
     lappend added [[[$short getFirstOutput] getInst] getName]
-    puts [format "antenna repair: %s in front of %s at %.1f%% of its limit after a diode pass" $cell $pin \
-      [expr {100.0 * $fraction}]]
+    puts [format "antenna repair: %s in front of %s at %.1f%% of its limit, %.1f%% on routed metal alone" \
+      $cell $pin [expr {100.0 * $fraction}] [expr {100.0 * [dict get $::antenna_pin_routed_ratios $pin]}]]
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -309,30 +366,43 @@ proc buffer_antenna_pins {pins} {
 # a violation. Each pass costs a detailed routing run, so it runs only where a net stands inside the
 # margin, twice at most. With buffers allowed (the ECO routing steps), a gate pin that a diode pass
 # left within 1% of its ratio gets a buffer in front instead (buffer_antenna_pins), and a third pass
-# follows. The route stage uses diodes alone: there the global routes' parasitics are still loaded,
-# and the buffer step stopped with EST-0104 (inconsistent parasitics state) in the 1.1 candidate cand5.
+# follows. So does a macro pin that stands inside the margin only with the macro's own metal, which
+# the diode repair does not see. The route stage uses diodes alone: there the global routes'
+# parasitics are still loaded, and the buffer step stopped with EST-0104 (inconsistent parasitics
+# state) in the 1.1 candidate cand5. It leaves such macro pins to the ECO stage.
 proc repair_antenna_margin {margin drc_report scratch {buffers 0}} {
   set previous {}
   set passes [expr {$buffers ? 3 : 2}]
+  set bound [expr {1.0 - $margin / 100.0}]
   for {set pass 0} {$pass < $passes} {incr pass} {
     set worst [antenna_margin $scratch]
     puts [format "antenna margin pass %d: highest ratio %.1f%% of its limit (%s, %s, %s, %s)" \
       $pass [expr {100.0 * [lindex $worst 0]}] {*}[lrange $worst 1 end]]
-    if {[lindex $worst 0] <= 1.0 - $margin / 100.0} {
+    if {[lindex $worst 0] <= $bound} {
       return $worst
     }
     set stuck {}
+    set routed_over 0
     dict for {pin fraction} $::antenna_pin_ratios {
-      if {$fraction > 1.0 - $margin / 100.0 && [dict exists $previous $pin] &&
-          $fraction >= 0.99 * [dict get $previous $pin]} {
+      if {$fraction <= $bound} {
+        continue
+      }
+      set routed [dict get $::antenna_pin_routed_ratios $pin]
+      if {$routed > $bound} {
+        incr routed_over
+      }
+      if {$routed <= $bound || ([dict exists $previous $pin] && $fraction >= 0.99 * [dict get $previous $pin])} {
         lappend stuck $pin
       }
     }
     set previous $::antenna_pin_ratios
     if {$buffers && [llength $stuck]} {
       buffer_antenna_pins $stuck
-    } else {
+    } elseif {$routed_over} {
       repair_antennas_to_margin $margin
+    } else {
+      puts "antenna margin: [llength $stuck] macro pins inside the margin only with the macro's own metal, left to the ECO stage"
+      return $worst
     }
     global_connect
     detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
