@@ -314,6 +314,23 @@ RESTART_EDGE_AFTER = (1, 2)
 # Lines judged from the switch line on
 RESTART_JUDGED = 4
 
+# Head switches on the second line after a restart that follows a step of tape speed, as (source
+# line, samples after the 50% point of its sync edge, jump in samples)
+STEP_SWITCHES = ((238, 60.0, 3.0), (247, 4.0, 3.4), (256, 140.0, 2.6), (265, 100.0, -2.8),
+                 (274, 12.0, -3.5), (283, 124.0, -3.3), (292, 36.0, -3.2), (301, 80.0, 3.4))
+
+# Tape speed from the middle of line s - 4 before each step switch in line s, in turn
+# The tape leaves the restart switches 0.89% slow, so the first step is one back to nominal.
+STEP_RATES = (0.0, 0.007, 0.0, -0.009, 0.0, 0.009, 0.0, -0.007)
+STEP_LEAD = 3.5
+
+# Line after each step switch whose sync edge is also flagged, in turn
+# The order breaks once halfway, so that each of the four kinds of step meets a predicted T(2) and a
+# predicted T(3). Where sch's lag behind a step adds to the burst's move, as in source lines 238, 256
+# and 283, the move passes 4 samples and the split lies one subcarrier cycle off, so the first edge
+# after is measured there to place every line again.
+STEP_EDGE_AFTER = (2, 1, 2, 1, 1, 2, 1, 2)
+
 # Chroma amplitude limit against the clean run
 # A line stretched by 1.4 samples end to end turns its chroma by 64 degrees along the picture and
 # loses 5% of its amplitude, while its mean hue can still hold. Lines of the clean run and of the
@@ -321,27 +338,37 @@ RESTART_JUDGED = 4
 RESTART_CHROMA_LIMIT = 0.05
 
 
+def restart_flagged():
+    """(switch, source lines whose sync edges are flagged) for every switch after a restart."""
+    groups = []
+    for number, switch in enumerate(RESTART_SWITCHES):
+        after = (RESTART_EDGE_AFTER[number % 2],) if number >= RESTART_OFF_SPEED else ()
+        groups.append((switch, after))
+    groups += [(switch, (after,)) for switch, after in zip(STEP_SWITCHES, STEP_EDGE_AFTER)]
+    return [(switch, [switch[0] - before for before in RESTART_LOST] + [switch[0] + lines for lines in after])
+            for switch, after in groups]
+
+
 def restart_spans(video, times):
-    """Dropout spans over the sync edges around the restart switches, as (ADC cycle, length)."""
+    """Dropout spans over the sync edges around the restart and step switches, as (ADC cycle,
+    length)."""
     offset, length = SWITCH_EDGE_SPAN
-    spans = []
-    for number, (line, position, jump) in enumerate(RESTART_SWITCHES):
-        flagged = [line - before for before in RESTART_LOST]
-        if number >= RESTART_OFF_SPEED:
-            flagged.append(line + RESTART_EDGE_AFTER[number % 2])
-        for source in flagged:
-            spans.append((video.line_edge(times, source) + offset, length))
-    return spans
+    return [(video.line_edge(times, source) + offset, length)
+            for switch, flagged in restart_flagged() for source in flagged]
+
+
+def step_speeds():
+    return tuple((line - STEP_LEAD, rate) for (line, position, jump), rate in zip(STEP_SWITCHES, STEP_RATES))
 
 
 def build_switch_burst():
     # After the first six switches, four lines without sync make the channel restart, and a fifth
     # one, right after the first edge found, restarts it again from SECOND, so that the next edge has
     # the same burst phase as that lone edge
-    run = Run("switch_burst", 235.0, 12)
-    video = StaircaseVideo(head_switches=SWITCH_BURST_SWITCHES + RESTART_SWITCHES, noise=0.3, seed=1200,
-                           start=1000.0, first_line=40, skips=RESTART_SKIPS, blank_lines=(33, 34, 35, 36, 38),
-                           speed_changes=RESTART_SPEEDS)
+    run = Run("switch_burst", 308.0, 12)
+    video = StaircaseVideo(head_switches=SWITCH_BURST_SWITCHES + RESTART_SWITCHES + STEP_SWITCHES, noise=0.3,
+                           seed=1200, start=1000.0, first_line=40, skips=RESTART_SKIPS,
+                           blank_lines=(33, 34, 35, 36, 38), speed_changes=RESTART_SPEEDS + step_speeds())
     run.channels[0] = video
     run.make_idle(1, 2, 3, level=video.blank)
     run.registers = [(0x0003, 512)]
@@ -369,12 +396,15 @@ def build_switch_burst():
               f"line {after} ({which} line after) flagged at samples {edge + offset} to "
               f"{edge + offset + length - 1} (edge at {edge})")
 
-    # Flag four edges before each restart switch, and one after it on the off-speed tape
+    # Flag four edges before each restart or step switch, and one after it off speed or after a step
     run.dropouts[0] += restart_spans(video, run.source_times()[0])
-    for number, (line, position, jump) in enumerate(RESTART_SWITCHES):
-        after = f" and {line + RESTART_EDGE_AFTER[number % 2]}" if number >= RESTART_OFF_SPEED else ""
+    steps = dict(zip(STEP_SWITCHES, step_speeds()))
+    for (line, position, jump), flagged in restart_flagged():
+        after = f" and {flagged[-1]}" if len(flagged) > len(RESTART_LOST) else ""
+        step = steps.get((line, position, jump))
+        speed = f", tape {step[1]:+.1%} from source line {step[0]}" if step else ""
         print(f"switch_burst: jump {jump:+.1f} at {position:+.0f} in source line {line}, sync edges of source "
-              f"lines {line - RESTART_LOST[0]} to {line - RESTART_LOST[-1]}{after} flagged")
+              f"lines {flagged[0]} to {flagged[len(RESTART_LOST) - 1]}{after} flagged{speed}")
     return run
 
 
@@ -655,7 +685,7 @@ def check_switches(run, result, clean_times, reference):
 def check_restarts(run, result):
     """Each flagged group restarts the channel just before the line before its switch, whose edge
     then becomes reference 0 and the switch line's edge reference 1."""
-    for line, position, jump in RESTART_SWITCHES:
+    for line, position, jump in RESTART_SWITCHES + STEP_SWITCHES:
         first, last = run.edge_cycle(0, line - 2), run.edge_cycle(0, line - 1)
         restarts = [cycle for cycle in result.restarts if first < cycle < last]
         check(len(restarts) == 1, f"{run.name}: restarts {restarts} between the edges of source lines {line - 2} "
@@ -680,13 +710,18 @@ def restart_good(error, shift, ratio):
             and abs(ratio - 1) <= RESTART_CHROMA_LIMIT)
 
 
-def check_restart_switches(run, case, result, clean, clean_times, reference):
+def restart_control(run, case, clean, clean_times):
+    """The model's lines for the video without switches, with the edges around every restart and
+    step switch flagged."""
+    settings, _ = case.epoch_settings(0)
+    samples, flags, _ = clean.render(run.length, restart_spans(clean, clean_times))
+    return run_channel(0, samples, flags, settings, lone=True)
+
+
+def check_restart_switches(run, result, clean_times, reference, control):
     """Hue, picture place and chroma amplitude of the lines after each restart switch, against a run
     of the same video with the same flagged edges and no switches."""
-    settings, _ = case.epoch_settings(0)
     video = run.channels[0]
-    samples, flags, _ = clean.render(run.length, restart_spans(clean, clean_times))
-    control = run_channel(0, samples, flags, settings, lone=True)
 
     # Hold the restarts alone at the nominal rate to a run without switches or dropouts
     # After each speed change sch settles over some 16 lines, and more slowly where edges are
@@ -720,6 +755,61 @@ def check_restart_switches(run, case, result, clean, clean_times, reference):
                         f"{SWITCH_SHIFT_LIMIT} sample or {RESTART_CHROMA_LIMIT:.0%} of the chroma without switches")
 
 
+def step_rates():
+    """(tape speed before, tape speed after) the step before each step switch, by switch line."""
+    before = (RESTART_SPEEDS[-1][1],) + STEP_RATES[:-1]
+    return {switch[0]: pair for switch, pair in zip(STEP_SWITCHES, zip(before, STEP_RATES))}
+
+
+def check_step_switches(run, result, clean_times, reference, control):
+    """Hue, picture place and chroma amplitude of the lines after each step switch, against a run of
+    the same video with the same speed steps and flagged edges and no switches."""
+    video = run.channels[0]
+    try:
+        own_rows = restart_figures(video, STEP_SWITCHES, clean_times, control.lines, clean_times, control.lines,
+                                   RESTART_JUDGED)
+        control_rows = restart_figures(video, STEP_SWITCHES, clean_times, control.lines, clean_times,
+                                       reference.lines, RESTART_JUDGED)
+        rows = restart_figures(video, STEP_SWITCHES, run.source_times()[0], result.lines, clean_times,
+                               control.lines, RESTART_JUDGED)
+    except ValueError as error:
+        raise SystemExit(f"generate: {run.name}: {error}")
+
+    # Show the speed steps and restarts alone
+    # Their hue is held to the control run's own alternation, and their place against the run
+    # without restarts is shown only. sch settles over some 16 lines after a step of tape speed, and
+    # a restart in that time moves all its lines alike, here by up to 0.21 sample (9 degrees).
+    rates = step_rates()
+    bad = 0
+    for own, row in zip(own_rows, control_rows):
+        (source, position, jump), number, line, error, shift, ratio, linear = row
+        good = abs(own[3]) <= SWITCH_HUE_LIMIT and abs(ratio - 1) <= RESTART_CHROMA_LIMIT
+        bad += not good
+        before, after = rates[source]
+        place = "no luma step found" if shift is None else f"{shift:+5.2f} samples"
+        print(f"{run.name} control: tape {before:+.2%} to {after:+.2%} before source line {source}, line {line} "
+              f"(source {number}): hue {own[3]:+5.1f} degrees from its own alternation; against the run without "
+              f"restarts hue {error:+5.1f} degrees, picture {place}, chroma {ratio:5.3f}{'' if good else ' FAIL'}")
+    print(f"{run.name}: {len(own_rows)} lines after the speed steps and restarts without switches, hue within "
+          f"{max(abs(row[3]) for row in own_rows):.1f} degrees of their own alternation, chroma within "
+          f"{max(abs(row[5] - 1) for row in control_rows):.1%} of a run without restarts")
+    check(not bad, f"{run.name}: {bad} lines out of limit with the speed steps and restarts alone")
+
+    # Judge every line after each step switch
+    failures = 0
+    for (source, position, jump), number, line, error, shift, ratio, linear in rows:
+        good = restart_good(error, shift, ratio)
+        failures += not good
+        before, after = rates[source]
+        place = "no luma step found" if shift is None else f"{shift:+5.2f} samples"
+        print(f"{run.name}: jump {jump:+.1f} at {position:+.0f} in source line {source}, tape {before:+.2%} to "
+              f"{after:+.2%}, line {line} (source {number}) {'linear' if linear else 'quadratic'}: hue "
+              f"{error:+6.1f} degrees, picture {place}, chroma {ratio:5.3f}{'' if good else ' FAIL'}")
+    check(not failures, f"{run.name}: {failures} lines after a speed step and restart beyond "
+                        f"{SWITCH_HUE_LIMIT:.0f} degrees, {SWITCH_SHIFT_LIMIT} sample or "
+                        f"{RESTART_CHROMA_LIMIT:.0%} of the chroma without switches")
+
+
 def final_checks(name, run, case):
     results = case.run(0)
     if case.lone:
@@ -733,7 +823,9 @@ def final_checks(name, run, case):
         clean, clean_times, reference = clean_run(run, case)
         check_switches(run, results[0], clean_times, reference)
         check_restarts(run, results[0])
-        check_restart_switches(run, case, results[0], clean, clean_times, reference)
+        control = restart_control(run, case, clean, clean_times)
+        check_restart_switches(run, results[0], clean_times, reference, control)
+        check_step_switches(run, results[0], clean_times, reference, control)
     if name == "workload":
         for result in results:
             check(len(result.lines) >= 8, f"workload channel {result.channel}: fewer than 8 lines")
