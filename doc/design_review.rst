@@ -7,7 +7,7 @@ must show the fix holds. Rows R1 to R12 come from the first review of the archit
 S6 from a second reading of the plan and the requirements, rows C1 to C10 from a reading of the
 first routed chip and its sign-off run, rows C11 to C16 from the closure rebuild and the
 release runs, rows F1 to F3 from simulation of release 1.0.1's RTL against the requirements, and rows F4
-to F6 from the same simulation of the RTL with those repairs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
+to F7 from the same simulation of the RTL with those repairs. Rows C1 to C10 are the findings of the closure work, in its order. Each row names the
 test or run that covers it; the complete sign-off of the release build, run release_2 (runs,
 "Second release run"), ends SIGNOFF PASS with every project script passing, and its figures are
 quoted where a row measures something. A row whose test has not run yet says so in the last
@@ -314,10 +314,14 @@ column.
        its address pins. In run release_13 the strict deck marks a gate inside
        ``u_replace_store_3`` 43 um in from the pins ``A_ADDR[6]`` and ``A_ADDR[7]``. The deck
        names no net. The net into ``A_ADDR[7]`` stood at 148.5 on Metal2 on the LEF figures, with
-       its diode joined only on Metal3, and the one into ``A_ADDR[6]`` at 38.2.
+       its diode joined only on Metal3, and the one into ``A_ADDR[6]`` at 38.2. The router's
+       check leaves out the SRAM's own metal behind the pin, which its LEF gives as
+       ANTENNAMAXAREACAR (62.7 on ``A_ADDR[7]``), so that net stood at about 211.
      - moderate
-     - Not chosen yet. A diode joined on Metal2 at each SRAM address pin, or a larger margin on
-       the nets into SRAM pins, would cover it.
+     - The routed stages' antenna margin adds each SRAM pin's own ratio from its LEF
+       (ANTENNAMAXAREACAR, up to 70 on the address pins) to its cumulative area ratios. A pin
+       that stands inside the 10% margin only with it gets a buffer in front, in the ECO stage
+       and stage ``late`` (plan, "Antenna margin").
      - Open. Run release_13 (runs, "Release 1.3 run"): 12 markers on that one gate, no other
        marker. Run release_14 (runs, "Release 1.4 run"): the same 12 markers. No repair has run.
    * - C16
@@ -418,3 +422,22 @@ column.
        and down to 17% of the chroma. It fails on release 1.2's RTL and passes on the repaired
        RTL. The measurement unit check has such a switch on each of channels 0 to 2 and fails
        when either part of the repair is taken out of the RTL.
+   * - F7
+     - A change of tape speed in the lines before a restart, then a head switch between the sync
+       edge and the burst of the second line after it (a split T(1)) and a predicted T(2) or
+       T(3). T(1) stepped by E(1) − T(0), and T(0) carries its burst's refinement against
+       ``sch``, which after the change holds the part that ``sch`` has not yet followed, while
+       E(1) does not. The step, the predicted reference and one to three lines took that part,
+       up to 78 degrees off the alternation.
+     - serious
+     - A split T(1) steps by E(1) + r − T(0), where r is the refinement of the last usable burst
+       that its jump j carries (plan, "Burst refinement" and "Acceptance window and
+       acquisition").
+     - Bench run ``switch_burst``, extended with eight switches of 2.6 to 3.5 samples after
+       steps of tape speed of 0.7% and 0.9%, fast and slow, away from nominal and back, with the
+       first or second edge after flagged: every judged line within 7.2 degrees, 0.20 sample and
+       1.6% of the chroma of the same steps and restarts without switches in the model's check.
+       The model before the repair fails 17 of the 32 judged lines, 13.9 to 78.4 degrees. The
+       bench fails on release 1.4's RTL and passes on the repaired RTL (runs bench_42a and
+       bench_42b). The measurement unit check fails when the repair is in the RTL alone (run
+       unit_42).

@@ -221,8 +221,11 @@ taken with the values that its split test read, and its address moved likewise (
 samples). E is timed on the time base before the switch. j moves it by the burst's move since the
 last usable burst and by the refinement r that burst takes against ``sch``, so T lies on the
 refined time base after the switch, to the nearest whole subcarrier cycle (8 samples). The burst
-gives the switch only modulo 8 samples, so after a switch of 4 samples or more T can lie 8
-samples from the edge's place on the new time base, with the same subcarrier phase.
+gives the switch only modulo 8 samples, so after a move of 4 samples or more T can lie 8
+samples from the edge's place on the new time base, with the same subcarrier phase. In the
+lines after an abrupt change of tape speed the move also holds the part of the change that
+``sch`` has not yet followed (1.2 to 1.6 samples after a step of 0.7% to 0.9% in the model's switch_burst run), so
+there a switch of about 2.5 samples can already lie a cycle off.
 
 Every change of an integer part that moves an address is taken as a 16-bit signed difference.
 ``sch``, ``sch_valid`` and the levels survive a restart, and only a datapath reset clears them.
@@ -314,9 +317,9 @@ is split. Its T(n) is known only to a whole subcarrier cycle, so it starts one l
 the next edge: S(n) = T(n+1) − L, with the address of T(n+1) moved by the change of the integer
 part. The line before it, whose T(n+1) is split, runs from its own T(n) with slope L, because its
 picture lies on the time base before the switch. A predicted reference marked split is placed the
-same way, from the next reference. So when the edge after a switch of 4 samples or more is
-predicted, the switch line alone can be placed 8 samples (one subcarrier cycle) from its picture's
-place, with its hue kept. A measured edge places every line.
+same way, from the next reference. So when the edge after a switch that moves the burst by 4
+samples or more is predicted, the switch line alone can be placed 8 samples (one subcarrier
+cycle) from its picture's place, with its hue kept. A measured edge places every line.
 
 A quadratic line's position for output sample k is
 T(n) + k × (T(n+1) − T(n−1)) / 1820 + k² × D2 / (2 × 910²), which passes through T(n) at k = 0
@@ -806,11 +809,12 @@ so the flow lowers the limits in the session for the repair and puts them back b
 database is written. Each routed stage's report gives its highest ratio as a fraction of the limit,
 with net, pin, layer and rule.
 
-The margin does not cover the metal inside an SRAM behind its address pins. In release 1.3 the
-strict deck marks one gate inside the SRAM of ``u_replace_store_3``, 43 um in from its ``A_ADDR[6]``
-and ``A_ADDR[7]`` pins, while the net into ``A_ADDR[7]`` stands at 148.5 on Metal2 on the LEF
-figures, its diode joined only on Metal3 (runs, "Release 1.3 run"). This is open (design review,
-row C15).
+The router's check leaves out the metal inside an SRAM behind its pins, which the SRAM's LEF
+gives as each pin's ANTENNAMAXAREACAR, up to 70 of the limit of 200 on the address pins (62.7 on
+``A_ADDR[7]``), more than the margin. The margin check therefore adds that figure to every
+cumulative area ratio of an SRAM pin. A pin that stands inside the margin only with it gets a
+buffer in front in the ECO stage and stage ``late``, because no diode pass sees it, and the route
+stage leaves it to them (design review, row C15).
 
 Timing plan
 -----------
