@@ -75,7 +75,6 @@ module tbc_measure_refine (
   reg [15:0] z;
   reg [14:0] magnitude;
   reg [10:0] error;
-  reg [10:0] refine;
   reg [11:0] shift_sum;
   reg [12:0] addr_sum;
 
@@ -119,7 +118,6 @@ module tbc_measure_refine (
       split <= 1'b0;
       burst_distance <= 11'd0;
       error <= 11'd0;
-      refine <= 11'd0;
       shift_sum <= 12'd0;
       sch_next <= 14'd0;
       ref_time <= 24'd0;
@@ -165,7 +163,6 @@ module tbc_measure_refine (
         end
         ERROR: begin
           split <= split_found;
-          refine <= {difference[13], difference[13:4]};
           if (split_found)
             error <= jump;
           else if (usable && sch_valid)
@@ -198,11 +195,12 @@ module tbc_measure_refine (
           // Across a split, keep the period from before the switch until a measured edge follows. A split
           // T(1) has no such period yet, so it steps by E + r - T(0), whose ends both lie before the switch,
           // where r is the refinement of the last usable burst that its jump carries, so that both ends
-          // carry that burst's refinement against sch.
+          // carry that burst's refinement against sch. The channel's inputs hold still until the job is
+          // issued, so difference still gives r here.
           if (searching)
             next_expected <= LINE_STEP;
           else if (split && second)
-            next_expected <= {edge_index - 16'd1, edge_fraction} + {{13{refine[10]}}, refine} - last_time;
+            next_expected <= {edge_index - 16'd1, edge_fraction} + {{14{difference[13]}}, difference[13:4]} - last_time;
           else
             next_expected <= (split || after_split ? expected : ref_time) - last_time;
           stage <= NEXT;
