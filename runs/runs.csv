@@ -104,3 +104,4 @@ bench_42b,21e9cc9 with the vectors of 5b84609,signoff run --only bench (-j 4) on
 ci_42a,6be83e7,.ci/run on a clean clone under env -i with an empty HOME (niced beside a release build),,,,,,,"8 passed, 1 failed: ci-flow's floorplan check, utilization 56.16% at placement (cells 949,396 um2) against the project's band of 50 to 56%; synthesized logic 745,693 um2 with r in an 11-bit register; bench 17 of 17 (runs 51 s), mutants 27 of 30 and 19 of 20 with the same survivors (22, 28, 29, control 99)"
 release_15x,5b84609,make signoff from a fresh clone with build/ empty (NUM_CORES=12),,,,,,,"stopped in routing after 25 minutes, because CI at the same RTL failed the floorplan check (ci_42a); its placement report read the same 56.16%"
 formb,6be83e7 with r taken from the difference wire in STEP (the RTL of 17ef11a but for a comment),make ci-flow NUM_CORES=6,,,,,,,"synthesized logic 737,561 um2, 54.02% at the floorplan, 56.00% at placement (cells 943,272 um2), floorplan check passes; unit benches pass"
+ci_42b,17ef11a,.ci/run on a clean clone under env -i with an empty HOME (niced beside release_15),,,,,,,"9 passed, 0 failed, 636 s; floorplan check 56.00% at placement (cells 943,272 um2); bench 17 of 17 (runs 69 s under load); mutants 27 of 30 and 19 of 20, survivors 22, 28, 29 and control 99"

@@ -72,8 +72,8 @@ above).
 
 Release 1.3 repairs one more failing case (doc/design_review.rst, row F6): a head switch between
 the sync edge and the burst of the second line after a restart of the channel, so that T(1) is
-split. A split T(1) now steps by E(1) − T(0), and L after it takes T(2) − T(1) less the whole
-subcarrier cycles by which T(2) lies from its expected time (doc/plan.rst, "Acceptance window and
+split. A split T(1) steps from then on by the period from before the switch, and L after it takes
+T(2) − T(1) less the whole subcarrier cycles by which T(2) lies from its expected time (doc/plan.rst, "Acceptance window and
 acquisition" and "Profile"). Bench run `switch_burst` gains eight such switches, four at the
 nominal rate and four on a tape 0.89% slow, and fails on release 1.2's RTL
 (runs/release_13_repairs.rst).
@@ -111,10 +111,9 @@ tree and antenna changes", and runs/release_11.rst).
 One target is open: the strict antenna check of release_14 (above), with the same markers as
 release_13. Listed and not changed:
 `scan_out[1]`, which follows a busy flop in the functional mode, the gated clock branches rooted
-in `sg13g2_buf_16` (1.6 and 4.5 mW in candidate cand1, runs/power_attempts.rst), and the two
-weaknesses that the plan states under "Verification": a hue error of up to about 13 degrees in the first 16 lines after a datapath
-reset while the SCH average settles, and a split T(1) in the lines after an abrupt change of tape
-speed, whose step then carries the same lag (up to about a sample in the model). Placement holds
+in `sg13g2_buf_16` (1.6 and 4.5 mW in candidate cand1, runs/power_attempts.rst), and the
+weakness that the plan states under "Verification": a hue error of up to about 13 degrees in the
+first 16 lines after a datapath reset while the SCH average settles. Placement holds
 55.99% of the core against the project's band of 50 to 56%, with about 260 um² to spare
 (runs/release_13_repairs.rst). The bench's runs take 43 s together in release_14, over the 40 s
 that the sign-off command notes as slowing gate simulation and mutants.
@@ -185,7 +184,7 @@ project's sign-off. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, testbench, mutants and coverage, the model check, unit benches, the four-state reset simulation, the strict antenna check's two cases, the antenna report reader's three cases, the strap DRC check's two cases, the flow through placement with its checks, and the early sign-off run on the placed database |
+| `make ci` | the test command: sign-off of lock, design, testbench, mutants and coverage, the model check, unit benches, the four-state reset simulation, the strict antenna check's two cases, the antenna report and LEF readers' seven cases, the strap DRC check's two cases, the flow through placement with its checks, and the early sign-off run on the placed database |
 | `make vectors` | regenerates the bench vectors in tests/cases from the model |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one flow stage each, each saving its database under build/flow; `make final` also streams the GDS with seal ring and fill |
 | `make check-tree` | insertion delay, skew and hold-buffer area of the clock tree |
@@ -194,7 +193,7 @@ project's sign-off. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 | `make check-em` | DC current density on the supply grid from the sign-off run's current files |
 | `make check-antenna` | the kit's antenna deck, made strict at run time, on the GDS that sign-off reads (nets into the pads included); `make check-antenna-fault` shows it failing on a bad net |
 | `make check-strap-drc` | both of the kit's DRC decks (the main one and the extra rules) on a window around each core supply pad's join to the ring, clipped out of the GDS that sign-off reads with the cells' own layout; `make check-strap-drc-fault` shows it failing on a strap 40 um wide |
-| `make check-antenna-report` | reads a written `check_antennas -verbose` report as the routed stages do for their highest antenna ratio, and shows the reader failing on an unreadable and an empty one |
+| `make check-antenna-report` | reads a written `check_antennas -verbose` report as the routed stages do for their highest antenna ratio, with an SRAM pin's own ratio from a written LEF fragment added, and shows the report and LEF readers failing on unreadable and empty inputs |
 | `make check-scan-shift` | shifts patterns through both scan chains of the final netlist |
 | `make check-reset` | the four-state reset simulation |
 | `make eco` | the ECO stage on the routed database, which `make final` includes |
