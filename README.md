@@ -184,7 +184,7 @@ project's sign-off. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, testbench, mutants and coverage, the model check, unit benches, the four-state reset simulation, the strict antenna check's two cases, the antenna report and LEF readers' seven cases, the strap DRC check's two cases, the flow through placement with its checks, and the early sign-off run on the placed database |
+| `make ci` | the test command: sign-off of lock, design, testbench, mutants and coverage, the model check, unit benches, the four-state reset simulation, the strict antenna check's two cases, the antenna report and LEF readers' eight cases, the strap DRC check's two cases, the flow through placement with its checks, and the early sign-off run on the placed database |
 | `make vectors` | regenerates the bench vectors in tests/cases from the model |
 | `make synth`, `make floorplan`, `make scan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make final` | one flow stage each, each saving its database under build/flow; `make final` also streams the GDS with seal ring and fill |
 | `make check-tree` | insertion delay, skew and hold-buffer area of the clock tree |
