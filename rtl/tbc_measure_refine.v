@@ -174,6 +174,10 @@ module tbc_measure_refine (
         SHIFT: begin
           shift_sum <= {4'd0, edge_fraction} + {error[10], error};
           sch_next <= sch_valid ? sch + {{4{error[9]}}, error[9:0]} : {burst_distance[9:0], 4'd0};
+
+          // Keep r, the last usable burst's refinement, for a split T(1)'s step
+          // The job reads error no more after this stage.
+          error <= {difference[13], difference[13:4]};
           stage <= TIME;
         end
         // Add e >>> 4, or the jump of a split reference, to E
@@ -195,12 +199,11 @@ module tbc_measure_refine (
           // Across a split, keep the period from before the switch until a measured edge follows. A split
           // T(1) has no such period yet, so it steps by E + r - T(0), whose ends both lie before the switch,
           // where r is the refinement of the last usable burst that its jump carries, so that both ends
-          // carry that burst's refinement against sch. The channel's inputs hold still until the job is
-          // issued, so difference still gives r here.
+          // carry that burst's refinement against sch.
           if (searching)
             next_expected <= LINE_STEP;
           else if (split && second)
-            next_expected <= {edge_index - 16'd1, edge_fraction} + {{14{difference[13]}}, difference[13:4]} - last_time;
+            next_expected <= {edge_index - 16'd1, edge_fraction} + {{13{error[10]}}, error} - last_time;
           else
             next_expected <= (split || after_split ? expected : ref_time) - last_time;
           stage <= NEXT;
