@@ -105,3 +105,9 @@ ci_42a,6be83e7,.ci/run on a clean clone under env -i with an empty HOME (niced b
 release_15x,5b84609,make signoff from a fresh clone with build/ empty (NUM_CORES=12),,,,,,,"stopped in routing after 25 minutes, because CI at the same RTL failed the floorplan check (ci_42a); its placement report read the same 56.16%"
 formb,6be83e7 with r taken from the difference wire in STEP (the RTL of 17ef11a but for a comment),make ci-flow NUM_CORES=6,,,,,,,"synthesized logic 737,561 um2, 54.02% at the floorplan, 56.00% at placement (cells 943,272 um2), floorplan check passes; unit benches pass"
 ci_42b,17ef11a,.ci/run on a clean clone under env -i with an empty HOME (niced beside release_15),,,,,,,"9 passed, 0 failed, 636 s; floorplan check 56.00% at placement (cells 943,272 um2); bench 17 of 17 (runs 69 s under load); mutants 27 of 30 and 19 of 20, survivors 22, 28, 29 and control 99"
+release_15y,17ef11a,make signoff from a fresh clone with build/ empty (NUM_CORES=12),-2.538,-169.250,,0,,943272,"stopped by the flow at global route: setup WNS -2.538 ns against the limit of -1.0 (r taken from the difference wire in STEP); after the tree next_expected of the measurement unit's refinement stood at -1.54 ns; placement 56.00%"
+formc,6be83e7 with r kept in error from SHIFT on (the RTL of 5eab2df),make ci-flow NUM_CORES=6,,,,,,946636,"synthesized logic 743,746 um2, 56.08% at placement, floorplan check failed before the waiver; worst clk_core endpoint at placement error[9] +0.09 ns; bench 17 of 17"
+formd,form of formc with one shared step subtractor,make ci-flow NUM_CORES=6,,,,,,944183,"synthesized logic 740,812 um2, 56.02% at placement, failed the band; next_expected -0.28 ns at placement"
+forme,r in a register of its own with one shared step subtractor,make ci-flow NUM_CORES=6,,,,,,948572,"synthesized logic 743,939 um2, 56.13% at placement, failed the band; error[10] -0.03 ns at placement"
+formf,r recovered as error - alternation in STEP,make ci-flow NUM_CORES=6,,,,,,946282,"synthesized logic 742,959 um2, 56.07% at placement, failed the band; next_expected -0.35 ns at placement"
+util_waiver,5eab2df,scripts/check_floorplan.tcl on formc's placed database and on a copy with 120 further sg13g2_dfrbpq_1,,,,,,,"56.08%: WAIVED with its reason; 56.24%: FAIL utilization"
