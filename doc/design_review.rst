@@ -322,8 +322,10 @@ column.
        (ANTENNAMAXAREACAR, up to 70 on the address pins) to its cumulative area ratios. A pin
        that stands inside the 10% margin only with it gets a buffer in front, in the ECO stage
        and stage ``late`` (plan, "Antenna margin").
-     - Open. Run release_13 (runs, "Release 1.3 run"): 12 markers on that one gate, no other
-       marker. Run release_14 (runs, "Release 1.4 run"): the same 12 markers. No repair has run.
+     - Run release_13 (runs, "Release 1.3 run"): 12 markers on that one gate, no other
+       marker. Run release_14 (runs, "Release 1.4 run"): the same 12 markers. Run ant42: the
+       repaired check finds only that pin inside the margin (105.6%, 74.2% routed alone) and
+       buffers it. Run release_15 (runs, "Release 1.5 run"): the strict deck finds no marker.
    * - C16
      - Each core supply pad was joined to its ring by one strap up to 40 um wide, on Metal5,
        TopMetal1 or TopMetal2. The kit's extra rules (sg13g2_maximal.drc) require a slit in

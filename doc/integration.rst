@@ -39,8 +39,8 @@ The chip has a core supply and a pad ring supply, each on three pad pairs.
 
 The three core supply pairs feed a core ring on TopMetal1 and TopMetal2, and the core grid is
 judged with the supply pads as its only sources. Each pad joins the ring by two straps of at most
-26 um, which the kit's slit rule (Slt.c) allows without slits. In sign-off run release_14 the
-static drop was 0.76% (9.17 mV) against a limit of 3% (runs, "Release 1.4 run").
+26 um, which the kit's slit rule (Slt.c) allows without slits. In sign-off run release_15 the
+static drop was 0.76% (9.16 mV) against a limit of 3% (runs, "Release 1.5 run").
 
 Power-up and reset
 ------------------
@@ -265,7 +265,7 @@ A bit set up at ``scan_in[i]`` for a rising edge appears at ``scan_out[i]`` afte
 rising edges as chain i is long. The lockup latches (``sg13g2_dllrq_1``) are transparent while the clock of the
 launching domain is low, so the next domain's registers can take their clock later without a hold
 race. The falling-edge register behind ``out_clk`` is held out of the chains. These lengths are the
-ones the scan shift check measured on the final netlist of the database of run release_14. It shifts
+ones the scan shift check measured on the final netlist of the database of run release_15. It shifts
 a lone one, a lone zero and a pseudo-random run through both chains, in a four-state and a two-state
 simulation. The check holds ``rst_n`` low with ``test_mode`` and ``scan_en`` high, releases it and
 then shifts, and you can use the same order on the tester. The tester timing in scan shift is given
@@ -274,7 +274,7 @@ in the pinout (section "Board timing").
 Power
 -----
 
-Sign-off run release_14 puts the chip at 66.55 mW in the functional mode at the typical corner
+Sign-off run release_15 puts the chip at 66.57 mW in the functional mode at the typical corner
 (1.2 V core, 3.3 V pad ring, 25 °C). The activity comes from the bench run ``workload`` (four
 channels at the nominal rate, 1.13 ms of operation) simulated on the final netlist without cell
 delays. The outputs are loaded by 10 pF each.
@@ -285,17 +285,17 @@ delays. The outputs are loaded by 10 pF each.
    * - Part
      - Power (mW)
    * - Clock network
-     - 15.50
+     - 15.51
    * - Registers
      - 20.75
    * - Combinational logic
-     - 6.32
+     - 6.37
    * - SRAMs
      - 1.85
    * - Pads
-     - 22.13
-   * - Total (35.10 internal, 31.43 switching, 0.02 leakage)
-     - 66.55
+     - 22.09
+   * - Total (35.07 internal, 31.49 switching, 0.02 leakage)
+     - 66.57
 
 The figure will change with the next rebuild, so take it from the final sign-off run.
 
@@ -316,8 +316,13 @@ taken after a head switch on the second line after a restart and ends SIGNOFF PA
 strict antenna check marks one gate inside an SRAM. Release 1.4 (run release_14; runs, "Release
 1.4 run") lays each core supply pad's join as two straps, so that the kit's slit rule holds, and
 runs the kit's extra DRC rules on the whole chip; it ends SIGNOFF PASS, and the strict antenna
-check marks the same gate. The figures in these notes and the board timing in the pinout come from
-it. Releases 1.0 to 1.3 lay each join as one strap up to 40 um wide, which breaks the slit rule.
+check marks the same gate. Releases 1.0 to 1.3 lay each join as one strap up to 40 um wide, which
+breaks the slit rule. Release 1.5 (run release_15; runs, "Release 1.5 run") repairs the period
+taken after a head switch that follows a change of tape speed and the antenna margin at the SRAM
+pins. Its strict antenna check finds no marker, but its sign-off run ends SIGNOFF FAIL on one hold
+path of 0.077 ns in shift mode at the fast corner and one SRAM pin's slew, so it is not signed
+off, and release 1.4 is the last signed-off layout. The figures in these notes and the board
+timing in the pinout come from release 1.5.
 
 These were not checked, by the project or by the sign-off run:
 
@@ -336,11 +341,10 @@ These were not checked, by the project or by the sign-off run:
   ``scan_en`` are not timed, because the shift constraints hold ``scan_en`` high. The netlist was
   proved equivalent to the RTL only with ``scan_en`` and ``test_mode`` low.
 * The sign-off antenna check does not judge the inputs of the bond pads and the output cells, whose
-  LEF has no antenna figures. The project's strict antenna check on the GDS of release_14 finds 12
-  markers on one gate inside the SRAM of ``u_replace_store_3``, next to its ``A_ADDR[6]`` and
-  ``A_ADDR[7]`` pins, and none elsewhere (runs, "Release 1.4 run"). This is open. Every net
-  stands at most at 88.7% of its limit on the LEF figures.
-* The sign-off DRC ran the kit's extra rules on the whole chip in release_14, with the kit's cells
+  LEF has no antenna figures. The project's strict antenna check on the GDS of release_15 finds no
+  marker. Every net stands at most at 89.6% of its limit on the LEF figures, each SRAM pin's own
+  metal counted.
+* The sign-off DRC ran the kit's extra rules on the whole chip in release_15, with the kit's cells
   as black boxes. ``signoff run --release`` leaves the extra rules out on a chip of this size. The
   kit's two decks were run on the cells' own layout only in the six windows around the pad joins
   (``make check-strap-drc``).

@@ -723,8 +723,8 @@ The trees are therefore built of ``sg13g2_buf_4`` at the leaves (8 flops, about 
 ``sg13g2_buf_2`` put clk_core's insertion over the 3.5 ns limit, a ``buf_4`` trunk reached
 3.45 ns, and repeaters 300 um apart left a spread of 0.76 ns that the balancing could not close
 (runs, "Power attempts"). The balancing removes the delay cells that a later round leaves driving
-nothing. In release 1.4 the clock network takes 15.50 mW of the chip's 66.55 mW (run
-release_14).
+nothing. In release 1.5 the clock network takes 15.51 mW of the chip's 66.57 mW (run
+release_15).
 
 Implementation as built
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -774,15 +774,16 @@ inputs changes.
   squares outside the placed cells by a denser pattern, and replaces its Metal2 to Metal5 squares
   outside the SRAMs and pads by shapes fitted between the routed wires.
 
-On the release build of release 1.4 (run release_14; runs, "Release 1.4 run") placement held
-51,839 cells at 55.99%, and the clock trees, repair, the ECO stages and the antenna diodes brought
-the chip to 56,423 cells and 1,051,191 um² of standard cells, 58.81% of the core with the SRAMs.
-Its 1,314 hold cells take 2.04% of the standard-cell area. On the routed parasitics at the slow
-corner the trees reach their sinks 1.977 to 2.366 ns (clk_core), 1.861 to 2.336 ns (clk_adc) and
-1.095 to 1.113 ns (cfg_clk) after the pads. The tree stage split the cfg_clk root buffer's 16
-loads, and those of the four dropout hold clocks, into 2 groups of 8. The ECO stage delayed 32
-endpoints for hold in the functional mode and 3 in the shift mode, and stage ``late`` delayed 4
-and 2 more.
+On the release build of release 1.5 (run release_15; runs, "Release 1.5 run") placement held
+52,153 cells at 56.08%, and the clock trees, repair, the ECO stages and the antenna diodes brought
+the chip to 57,163 cells and 1,059,319 um² of standard cells, 59.03% of the core with the SRAMs.
+Its 1,424 hold cells take 2.20% of the standard-cell area. On the routed parasitics at the slow
+corner the trees reach their sinks 2.010 to 2.452 ns (clk_core), 1.832 to 2.298 ns (clk_adc) and
+1.123 to 1.138 ns (cfg_clk) after the pads. The tree stage split the cfg_clk root buffer's 16
+loads, and those of the four dropout hold clocks, into 2 groups of 8. The ECO stage delayed 108
+endpoints for hold in the functional mode and 21 in the shift mode, and stage ``late`` delayed 10
+and 3 more. One shift-mode hold path stays 0.077 ns short at the fast corner in the sign-off run,
+and one SRAM data pin's slew 0.011 ns over its limit, both open.
 
 SRAM constant pins
 ~~~~~~~~~~~~~~~~~~
@@ -867,10 +868,10 @@ up to 0.52 ns. Every register therefore leaves reset at the same ``clk_core`` ed
 rises at least 8.5 − t ns before that edge at the pins, where t is the earliest clock arrival at a
 register in test mode. No run records t. The rule rests on the sign-off arrival of the ``cfg_clk``
 registers, the earliest sinks of any tree, which the test clock mux puts on the ``clk_core`` pin:
-1.095 ns at the slow corner (see "Implementation as built"), assuming that the ``clk_core`` pad
-reaches the mux no sooner than the ``cfg_clk`` pad does. That gives 8.5 − 1.095 = 7.41 ns, which
-lies inside the 7.5 ns that the interface asks for. After the edge, the latest arrival (2.357 ns on
-clk_core, 2.336 ns on clk_adc) and a removal time of at most 0.03 ns lie inside the 5 ns in
+1.123 ns at the slow corner in run release_15 (see "Implementation as built"), assuming that the
+``clk_core`` pad reaches the mux no sooner than the ``cfg_clk`` pad does. That gives 8.5 − 1.123 =
+7.38 ns, which lies inside the 7.5 ns that the interface asks for. After the edge, the latest
+arrival (2.452 ns on clk_core, 2.298 ns on clk_adc) and a removal time of at most 0.03 ns lie inside the 5 ns in
 which ``rst_n`` must not rise, which is why the removal check can be dropped.
 
 Verification
@@ -881,7 +882,8 @@ produces the expected output words of each channel. A composite-video generator 
 input channels (sync, burst, wow and flutter, head switches, line-rate error, dropouts, the
 vertical interval). The self-checking testbench (``tb/``) drives the chip's pins from those
 vectors, sorts the output words by channel and compares every line, and checks the ring, the
-resets and the output clock phase. Its runs take 43 seconds together in run release_14. The run
+resets and the output clock phase. Its runs take 57 seconds together in run release_15, with the run's other checks sharing the
+machine. The run
 ``workload`` prints ``FIGURE samples_per_cycle`` (sample words over core cycles across whole
 lines, at least 0.487) and gives the activity for power. Unit benches outside the sign-off bench
 measure the position-to-output latency, show the one-cycle position update, and time lines that

@@ -10,8 +10,38 @@ design in IHP SG13G2: 117.5 MHz, a six-tap resampler, eight 512x64 SRAMs and 88 
 
 ## Status
 
+**Release 1.5, the build of commit 5eab2df, is laid out and not signed off. The last signed-off
+layout is release 1.4, the build of commit 257e89c, and it has both faults that release 1.5
+repairs.** One `make signoff` from a fresh clone with `build/` empty (run release_15,
+runs/release_15.rst, 2 h 34 min) ends `SIGNOFF FAIL amudarya: 26 passed; failed: slack,
+electrical`. One hold path misses by 0.077 ns in shift mode at the fast corner (`adc_dropout[3]`
+into `capture_data[43]`), and one SRAM data pin (`A_DIN[56]` of `u_replace_store_2`) sees a slew
+of 0.606 ns against 0.595 at the slow corner. Both stand in `signoff/pending`, and no ECO has run
+on them. Every project script passes on that build, the strict antenna check of its GDS finds no
+marker, and the sign-off DRC with the kit's extra rules on the whole chip finds none.
+`signoff run --release` on the same build (run release_15r, 33 min) ends `SIGNOFF FAIL amudarya:
+27 passed` on the same two items.
+
+Release 1.5 repairs two faults of release 1.4 (runs/release_15_repairs.rst):
+
+* After an abrupt change of tape speed, a head switch between the sync edge and the burst of the
+  second line after a restart, followed by a predicted T(2) or T(3), turned the hue of one to
+  three lines by up to 78 degrees. A split T(1) now steps by E(1) + r − T(0), with r the
+  refinement of the last usable burst that its jump carries (doc/design_review.rst, row F7).
+  Bench run `switch_burst` gains eight such switches after steps of tape speed of 0.7% and
+  0.9%, which the model before the repair fails on 17 lines and the RTL of release 1.4 fails.
+* The strict antenna check marked one gate inside the SRAM of `u_replace_store_3`. The routed
+  stages' antenna margin now counts each SRAM pin's own metal from the SRAM's LEF, and puts a
+  buffer in front of a pin that only that metal takes inside the margin (row C15).
+
+The repair's RTL places at 56.08% of the frozen core, over the project's band of 50 to 56% at
+placement, where release 1.4 placed at 55.99%. Every form of it that was tried lands at 56.02 to
+56.16%, and the one at 56.00% misses setup by 1.5 ns. The floorplan check waives the band up to
+56.2%, with that reason, and still fails outside it.
+
 RTL, reference model and testbench are complete at full size, and the RTL is frozen at commit
-a372b0c with the outline (doc/plan.rst, "RTL freeze"). **Release 1.0 is the build of commit f75c5d7
+a372b0c with the outline (doc/plan.rst, "RTL freeze"), opened since for the repairs of releases
+1.1 to 1.5. **Release 1.0 is the build of commit f75c5d7
 (sign-off step at dc3d0ba), and the chip is signed off:** one `make signoff` from a fresh clone with
 `build/` empty (run release_2, runs/release_second.rst) ends `SIGNOFF PASS amudarya: 28 passed`, and
 every project script passes; `signoff run --release` on the same build ends `SIGNOFF PASS` with 29
@@ -35,12 +65,12 @@ release_11r, 31 min) ends `SIGNOFF PASS amudarya: 29 passed`. At commit 105c918 
 held only two of the project's own rows (tree skew and antenna margin), which the command does not
 count; the run's scripts meet both, and the list is empty from the commit that records the run.
 
-**Release 1.4 is the build of commit 257e89c, and one item of it is open:** one `make signoff`
+**Release 1.4 is the build of commit 257e89c, the last signed-off layout:** one `make signoff`
 from a fresh clone with `build/` empty (run release_14, runs/release_14.rst, 2 h 3 min) ends
 `SIGNOFF PASS amudarya: 28 passed`, with the kit's extra DRC rules run on the whole chip (no
 marker), and every project script passes except the strict antenna check of the GDS, which finds
 the same 12 markers on one gate inside the SRAM of `u_replace_store_3` as release 1.3
-(signoff/pending, row `antenna_strict`, and doc/design_review.rst, row C15). The clone was moved
+(doc/design_review.rst, row C15). Its RTL has the split T(1) fault (row F7). The clone was moved
 to commit 8d7135c during routing; the two commits differ in no input of a flow stage, and the
 sign-off step ran 8d7135c's configuration. `signoff run --release` on the same build (run
 release_14r, 25 min) ends `SIGNOFF PASS amudarya: 29 passed`; it leaves the extra rules out, as
@@ -57,8 +87,9 @@ of this size, as the command does over 10,000 cells); and `make check-strap-drc`
 kit's decks on a window around each join, clipped out of the GDS with the pad cells' own layout.
 Every release before 1.4 laid the same single straps (flow/pdn.tcl did not change from commit
 89025ae to 1f9ddd8), so their GDS files break Slt.c in the same way; the check was run on the grid
-stage of commit 1f9ddd8 only. No release has passed every check: release 1.4 fails the strict
-antenna check, and releases 1.0.1 to 1.2 pass it but break Slt.c.
+stage of commit 1f9ddd8 only. No release has passed every check: release 1.5 fails two sign-off
+items, release 1.4 fails the strict antenna check, and releases 1.0.1 to 1.2 pass it but break
+Slt.c.
 
 **Release 1.3 is the build of commit 851bb24, and one item of it is open:** one `make signoff`
 from a fresh clone with `build/` empty (run release_13, runs/release_13.rst, 2 h 9 min) ends
@@ -108,15 +139,16 @@ put `sg13g2_buf_4` in front of a gate pin that a diode pass leaves unchanged (co
 antenna limit; release_11 has 0.443 ns and 88.5% (runs/release_11_repairs.rst, "Full flow with the
 tree and antenna changes", and runs/release_11.rst).
 
-One target is open: the strict antenna check of release_14 (above), with the same markers as
-release_13. Listed and not changed:
+Open in release 1.5: the hold and slew items above, and the floorplan band, which is waived.
+Listed and not changed:
 `scan_out[1]`, which follows a busy flop in the functional mode, the gated clock branches rooted
 in `sg13g2_buf_16` (1.6 and 4.5 mW in candidate cand1, runs/power_attempts.rst), and the
 weakness that the plan states under "Verification": a hue error of up to about 13 degrees in the
-first 16 lines after a datapath reset while the SCH average settles. Placement holds
-55.99% of the core against the project's band of 50 to 56%, with about 260 um² to spare
-(runs/release_13_repairs.rst). The bench's runs take 43 s together in release_14, over the 40 s
-that the sign-off command notes as slowing gate simulation and mutants.
+first 16 lines after a datapath reset while the SCH average settles. The bench's runs take
+43 s together in release_14 and 57 s in release_15, where other checks shared the machine, over
+the 40 s that the sign-off command notes as slowing gate simulation and mutants. With steps of
+tape speed of 0.5% and 0.6% to a slow tape, the unrepaired model stays within 6 degrees, so the
+new switches use 0.7% and 0.9% (runs/release_15_repairs.rst).
 
 | Release | Commit that builds it | Release run | Verdict | Strict antenna check |
 |---|---|---|---|---|
@@ -125,7 +157,8 @@ that the sign-off command notes as slowing gate simulation and mutants.
 | 1.1 | 105c918 | release_11, `--release` as release_11r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
 | 1.2 | 31b887b | release_12, `--release` as release_12r | SIGNOFF PASS, 28 passed; `--release` 29 passed | no marker |
 | 1.3 | 851bb24 | release_13, `--release` as release_13r | SIGNOFF PASS, 28 passed; `--release` 29 passed | 12 markers on one gate inside an SRAM, fails (open) |
-| 1.4 | 257e89c (sign-off configuration of 8d7135c) | release_14, `--release` as release_14r | SIGNOFF PASS, 28 passed, extra DRC rules on; `--release` 29 passed | the same 12 markers, fails (open) |
+| 1.4 | 257e89c (sign-off configuration of 8d7135c) | release_14, `--release` as release_14r | SIGNOFF PASS, 28 passed, extra DRC rules on; `--release` 29 passed | the same 12 markers, fails |
+| 1.5 | 5eab2df | release_15, `--release` as release_15r | SIGNOFF FAIL, 26 passed, slack and electrical failed, extra DRC rules on; `--release` FAIL, 27 passed | no marker |
 
 Releases 1.0 to 1.3 were signed off with the kit's extra DRC rules off, and their pad straps break
 rule Slt.c (above). Each release is rebuilt with `git checkout <commit>` and `make signoff` with `build/` empty.
@@ -142,37 +175,37 @@ steps run at 6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.48739 | release_14, bench run workload |
-| Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 851bb24 (ci_36a) |
-| Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 851bb24 (ci_36a) |
-| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 42,579 logic cells and 54,902 in all synthesized; 56,423 placed after the ECO stages | release_14 |
-| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_14 |
-| Utilization | 53% at the floorplan | 54.08% at the floorplan, 55.99% at placement (project band 50 to 56%), 58.81% after the ECO stages | floorplan and placement reports, release_14 |
-| Setup, every mode and corner, extracted, 5% OCV | met | +0.426 ns (functional mode, slow corner) | release_14 |
-| Hold, every mode and corner | met | +0.022 ns (shift mode, fast corner) | release_14 |
-| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_14 |
-| Port-register skew | 3% of the period | clk_adc 0.378 ns against 1.048 | release_14 |
-| Slew, capacitance and fanout | Liberty limits | none over | release_14 |
-| Insertion delay from each clock pad | at most 3.5 ns | 2.366 (clk_core), 2.336 (clk_adc), 1.113 ns (cfg_clk) | `make check-tree` in release_14 |
-| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.389 ns clk_core, 0.474 ns clk_adc, 0.018 ns cfg_clk | `make check-tree` in release_14 |
-| Hold buffers | under 10% of standard-cell area | 2.04% | `make check-tree` in release_14 |
-| Static IR drop | 3% per rail, fed from the pads | 0.76% at worst (9.17 mV) | release_14 |
-| DC electromigration | technology LEF limits | worst 41.4% (VSS TopVia1) | `make check-em` in release_14 |
-| Scan shift | every chain | chains of 4,473 and 4,474 cycles shift exactly | `make check-scan-shift` in release_14 |
-| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_14 |
-| Antenna | no violation | none; every net at most 88.7% of its limit after stage late | release_14 |
-| Antenna, strict deck on the GDS, pad inputs included | no marker | open: 12 markers on one gate inside the SRAM of `u_replace_store_3`, as in release_13 (none in release_12; release 1.0: 18 markers on 4 gates, release_3) | release_14, `make check-antenna` |
-| Routing | no short, signals on Metal1 to Metal5 | passes | release_14 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_14 |
-| DRC | no marker, density rules on | none, with the kit's main deck, density and extra rules on the whole chip (the kit's cells as black boxes) | release_14 |
-| DRC of the six pad joins, both of the kit's decks on the cells' own layout | no marker | none inside the windows | release_14, `make check-strap-drc` |
-| LVS | match | matches | release_14 |
-| Power | at most 70.0 mW from release 1.1 on | 66.55 mW (functional mode, typical corner, workload activity); 91.04 in release 1.0.1 | release_14 |
+| Output throughput, four channels at the nominal rate | at least 0.487 samples per cycle | 0.48739 | release_15, bench run workload |
+| Position to output sample | at most 12 cycles | 9 | unit bench tests/unit/latency, CI at 5eab2df (ci_42c) |
+| Position update | one cycle | one cycle | unit bench tests/unit/position, CI at 5eab2df (ci_42c) |
+| Cells | about 32,000 planned; 41,402 logic cells measured at RTL freeze | 42,901 logic cells and 55,338 in all synthesized; 57,163 placed after the ECO stages | release_15 |
+| Outline | die 7,380,000 to 7,400,000 um² | 2,716 × 2,722 um = 7,392,952 um² | release_15 |
+| Utilization | 53% at the floorplan | 54.18% at the floorplan, 56.08% at placement (project band 50 to 56%, waived up to 56.2%), 59.03% after the ECO stages | floorplan and placement reports, release_15 |
+| Setup, every mode and corner, extracted, 5% OCV | met | +0.395 ns (functional mode, slow corner) | release_15 |
+| Hold, every mode and corner | met | open: −0.077 ns at one endpoint (shift mode, fast corner); +0.024 ns in the functional mode | release_15 |
+| Port budgets against the pin edge | ADC 2.0 and 22.7 ns, ring 0 and 40 ns, shift 0 and 20 ns | met as constrained (sdc passes) | release_15 |
+| Port-register skew | 3% of the period | clk_adc 0.399 ns against 1.048 | release_15 |
+| Slew, capacitance and fanout | Liberty limits | open: one SRAM pin at 0.606 ns against 0.595 (slow corner); capacitance and fanout none over | release_15 |
+| Insertion delay from each clock pad | at most 3.5 ns | 2.452 (clk_core), 2.298 (clk_adc), 1.138 ns (cfg_clk) | `make check-tree` in release_15 |
+| Skew per domain, SRAM clock pins included | at most 0.6 ns | 0.442 ns clk_core, 0.466 ns clk_adc, 0.015 ns cfg_clk | `make check-tree` in release_15 |
+| Hold buffers | under 10% of standard-cell area | 2.20% | `make check-tree` in release_15 |
+| Static IR drop | 3% per rail, fed from the pads | 0.76% at worst (9.16 mV) | release_15 |
+| DC electromigration | technology LEF limits | worst 41.4% (VSS TopVia1) | `make check-em` in release_15 |
+| Scan shift | every chain | chains of 4,473 and 4,474 cycles shift exactly | `make check-scan-shift` in release_15 |
+| Four-state reset | no control output unknown | none unknown | `make check-reset` in release_15 |
+| Antenna | no violation | none; every net at most 89.6% of its limit after stage late, each SRAM pin's own metal counted | release_15 |
+| Antenna, strict deck on the GDS, pad inputs included | no marker | none (release_13 and release_14: 12 markers on one gate inside an SRAM; release 1.0: 18 markers on 4 gates, release_3) | release_15, `make check-antenna` |
+| Routing | no short, signals on Metal1 to Metal5 | passes | release_15 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | release_15 |
+| DRC | no marker, density rules on | none, with the kit's main deck, density and extra rules on the whole chip (the kit's cells as black boxes) | release_15 |
+| DRC of the six pad joins, both of the kit's decks on the cells' own layout | no marker | none inside the windows | release_15, `make check-strap-drc` |
+| LVS | match | matches | release_15 |
+| Power | at most 70.0 mW from release 1.1 on | 66.57 mW (functional mode, typical corner, workload activity); 91.04 in release 1.0.1 | release_15 |
 
-Rows naming release_14 come from the flow, testbench and layout of commit 257e89c, built from a
-fresh clone in one `make signoff` whose sign-off step ran the configuration of commit 8d7135c.
-doc/integration.rst quotes release_14's power breakdown and drop. The picture is the database of
-stage `late` of release_14 (drawn with flow/image.tcl, as
+Rows naming release_15 come from the flow, testbench and layout of commit 5eab2df, built from a
+fresh clone in one `make signoff`, whose verdict is FAIL. doc/integration.rst quotes release_15's
+power breakdown and drop. The picture is the database of stage `late` of release_15 (drawn with
+flow/image.tcl, as
 `make layout-picture` does). CI takes 10 to 30 minutes on these machines (559 s at commit
 f75c5d7 on the earlier one; 1,515 s at commit eb7186e on this one, beside the release_101 run).
 
