@@ -672,10 +672,10 @@ review, row C16; "Power"), and the chip is laid out again from synthesis.
 
 Release 1.5 opens the freeze for one more failing test (design review, row F7). A split T(1) steps
 by E(1) + r − T(0), with r kept in the refinement's error register from its SHIFT stage on
-("Acceptance window and acquisition"). The test failed on release 1.4's RTL. Every form of the
-repair that was tried placed at 56.02 to 56.16% of the frozen core, over the band of 50 to 56%
-that the floorplan check holds, where the RTL before it placed at 55.99%. The one form at 56.00%
-missed setup by 1.5 ns after the clock tree. The outline stays frozen, and the floorplan check
+("Acceptance window and acquisition"). The test failed on release 1.4's RTL. Five of the six forms of
+the repair that were tried placed at 56.02 to 56.16% of the frozen core, over the band of 50 to
+56% that the floorplan check holds, where the RTL before it placed at 55.99%. The sixth, at
+56.00%, missed setup by 1.5 ns after the clock tree. The outline stays frozen, and the floorplan check
 waives the band up to 56.2%. The chip is laid out again from synthesis, with the antenna margin
 counting each SRAM pin's own metal ("Antenna margin").
 

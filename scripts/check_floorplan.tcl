@@ -91,9 +91,9 @@ set detail [format "%.2f %% of %.0f um2 (cells %.0f um2, SRAMs %.0f um2), allowe
   $cell_area $macro_area]
 
 # Waive the band up to 56.2 %
-# The split T(1) repair after the RTL freeze puts every correct form of it at 56.02 to 56.16 % of the
-# frozen core, where the RTL before it placed at 55.99 %. The one form at 56.00 % missed setup by 1.5 ns
-# after the clock tree.
+# Five forms of the split T(1) repair after the RTL freeze placed at 56.02 to 56.16 % of the frozen
+# core, where the RTL before it placed at 55.99 %. The sixth, at 56.00 %, missed setup by 1.5 ns after
+# the clock tree.
 if {$utilization > 56.0 && $utilization <= 56.2} {
   puts "WAIVED  utilization: $detail, over the band and waived up to 56.2 % after the split T(1) repair"
 } else {
