@@ -114,3 +114,5 @@ util_waiver,5eab2df,scripts/check_floorplan.tcl on formc's placed database and o
 ci_42c,5eab2df,.ci/run on a clean clone under env -i with an empty HOME (niced beside release_15),,,,,,,"9 passed, 0 failed, 597 s; floorplan check WAIVED at 56.08% (cells 946,636 um2); bench 17 of 17; mutants 27 of 30 and 19 of 20, survivors 22, 28, 29 and control 99"
 release_15,5eab2df,make signoff from a fresh clone with build/ empty (NUM_CORES=12; sign-off -j 6 with the kit's extra rules; strict antenna check beside it),+0.395,0,-0.077 fast (shift),0,0,1059319,"SIGNOFF FAIL amudarya: 26 passed; failed: slack (hold -0.077 ns, shift mode, fast corner, adc_dropout[3] to capture_data[43]) and electrical (slew 0.6064 ns against 0.5952 on u_replace_store_2 A_DIN[56], slow corner); DRC with the extra rules 0 markers (3,505 s); strict antenna check passes, no marker; every other project script passes (check-tree clk_core skew 0.442 ns and insertion 2.452 ns, hold cells 2.20%, check-em worst 41.4%, check-strap-drc, scan shift, reset, pinout, handoff 12 checks); power 66.57 mW; placement 56.08%; 2 h 34 min; see runs/release_15.rst"
 release_15r,5eab2df,signoff run --release on the release_15 build (-j 12),+0.395,0,-0.077 fast (shift),0,0,1059319,"SIGNOFF FAIL amudarya: 27 passed; failed: slack and electrical, the same items as release_15; record 17 of 17; the extra DRC rules left out, as the command does at a release over 10,000 cells; 33 minutes; see runs/release_15.rst"
+ci_42d,c279183,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"stopped during the unit benches after a wording change to README, plan and the floorplan check's comment; no result"
+ci_42e,319a691,.ci/run on a clean clone under env -i with an empty HOME,,,,,,,"9 passed, 0 failed, 624 s; floorplan check WAIVED at 56.08%; bench 17 of 17 (runs 53 s); mutants with the same survivors"

@@ -37,7 +37,8 @@ Release 1.5 repairs two faults of release 1.4 (runs/release_15_repairs.rst):
 The repair's RTL places at 56.08% of the frozen core, over the project's band of 50 to 56% at
 placement, where release 1.4 placed at 55.99%. Of the six forms of it that were tried, five land
 at 56.02 to 56.16%, and the sixth, at 56.00%, misses setup by 1.5 ns. The floorplan check waives the band up to
-56.2%, with that reason, and still fails outside it.
+56.2%, with that reason, and still fails outside it. The band stands in `signoff/pending` as the
+project's own row `utilization_band`.
 
 RTL, reference model and testbench are complete at full size, and the RTL is frozen at commit
 a372b0c with the outline (doc/plan.rst, "RTL freeze"), opened since for the repairs of releases
